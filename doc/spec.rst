@@ -131,7 +131,7 @@ rules, and the decoder relies on them:
 * A marker column carries a marker on every lane with the same sequence
   number, which counts up by one (modulo 256) from one marker column to the
   next.
-* Marker columns are at least 64 columns apart, idle columns not counted.
+* At least 64 data columns lie between two marker columns.
 * A packet never spans a marker column. The bits of the last column before a
   marker column that follow the last packet are padding (section 4.1), and the
   first packet after a marker column starts at bit 0 of the next data column.
@@ -198,8 +198,10 @@ first.
 The parser reports a framing error (section 9.2) for any of these: an invalid
 format, a size field that disagrees with the table, a sync packet with
 ``branches`` not zero, a count of zero, and a packet not complete when a marker
-column arrives. After a framing error every hart is marked with a loss (section
-6.4) and the parser discards data until the next marker column.
+column arrives. A framing error sends a link error record (framing), every hart
+is marked with a loss (section 6.4), and the parser discards data up to the
+next marker column. A packet cut off by a marker column restarts the parser at
+the column after that marker. Map bits above ``branches`` are not read.
 
 A packet whose hart is 4 x ENGINES or more is dropped and reported as a link
 error (bad hart).
@@ -344,16 +346,22 @@ The BLOCKS register of the engine counts every block walked without a fault.
    indirect    An indirect end that is not the last block of an address packet
    ==========  ======================================================================
 
-Map bits left unused at the end of a packet are ignored.
+The checks of one block are made in the order miss, count, indirect, map,
+stack, and a block that faults sends only its error record, even where a run
+split would have closed a run before it. A conditional branch at the last block
+of an address packet still takes a map bit. Map bits left unused at the end of
+a packet are ignored.
 
 6.3 Hart queues
 ---------------
 
 Each hart has a queue of 4 packets. The parser writes up to two packets a cycle
-to the queues. A packet for a full queue is dropped, the DROPS register counts
+to the queues. A packet keeps its place in the queue until its walk ends, so
+the packet being walked counts towards the four. A packet for a full queue is dropped, the DROPS register counts
 it, and an overflow mark is put on the last packet in that queue. After the
 engine has finished the marked packet it sends an error record (overflow) in
-the hart's next slot, and the hart goes out of sync.
+the hart's next slot, and the hart goes out of sync. Further drops while the
+last packet already carries the mark send no further record.
 
 6.4 Loss marks
 --------------
@@ -361,8 +369,9 @@ the hart's next slot, and the hart goes out of sync.
 When alignment is lost (section 8.3) or the parser finds a framing error, every
 hart gets a loss mark: on the last packet in its queue, or, with an empty
 queue, directly. At the mark the engine sends an error record (loss) in the
-hart's next slot and the hart goes out of sync. Packets that arrive after the
-mark are handled in order after it.
+hart's next slot and the hart goes out of sync. Every hart gets the record,
+including a hart that was never in sync. Packets that arrive after the mark are
+handled in order after it.
 
 6.5 Return stacks
 -----------------
@@ -471,7 +480,8 @@ code.
    0      hart error          1      1 miss, 2 count, 3 map, 4 stack, 5 indirect,
                                      6 unsynced, 7 overflow, 8 loss
    1      link error          1      1 alignment lost, 2 framing, 3 bad hart
-   2      read response       5      0 done, 1 no such register; then 4 data slots
+   2      read response       5      0 done, 1 no such register; then 4 data slots,
+                                     low unit first
    3      configuration error 1      1 bad opcode, 2 bad length
    =====  ==================  =====  ==========================================
 
@@ -504,8 +514,8 @@ all four lanes hold markers:
 * If all four sequence numbers are equal, the markers are taken together and the
   deskew is aligned.
 * Otherwise every lane whose sequence number is older than the newest one
-  (modulo 256, by the sign of the difference) discards its marker and searches
-  on.
+  discards its marker and searches on. Number a is older than b when
+  (b - a) mod 256 lies between 1 and 127.
 
 A held lane whose buffer holds 40 entries or more releases every hold, and the
 held markers are discarded. This covers a lane that leaves reset or locks just
@@ -527,6 +537,8 @@ Alignment is lost when a later marker column fails the check above, when a read
 finds a marker on some lanes and data on others, or when any lane starts a
 flush. The deskew then sends a link error record (alignment lost), every hart
 gets a loss mark, the parser clears its window, and the search restarts.
+Alignment can be lost only while aligned, so a flush during the search sends no
+record.
 
 9 Configuration
 ===============
@@ -550,8 +562,8 @@ Bits 63:56 of its first beat are the opcode.
 A load writes its entries at consecutive indices, wrapping from 1,023 to 0.
 Any other opcode is a configuration error (bad opcode), and a write or read with
 the wrong number of beats, or a load with none, is a configuration error (bad
-length). A command with an error is discarded up to its ``cfg_tlast``, except
-that the entries of a load before the error are written.
+length). A command with an error is discarded up to its ``cfg_tlast`` and is
+not executed, except that the entries of a load before the error are written.
 
 ``cfg_tready`` is low while a code-map write waits for its bank and while the
 configuration's record queue cannot take a response or an error record.

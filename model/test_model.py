@@ -1,0 +1,151 @@
+# =============================================================================
+# test_model.py : hand-worked checks of the reference model
+# =============================================================================
+
+import unittest
+
+from model.tdec_model import (
+    CodeMap, Entry, Hart, LaneWriter, Packet, address_tag, encode_entry,
+    entry_index, parse_packet, receive, run_commands, read_command,
+    command_beats, Registers,
+    END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
+    FMT_SYNC, FMT_BRANCH, FMT_ADDRESS,
+)
+
+HART = 3
+
+
+def code(*blocks):
+    """blocks: (address, end, instructions, length, offset)"""
+    codemap = CodeMap()
+    for address, end, instructions, length, offset in blocks:
+        entry = Entry(True, end, instructions, length, offset, address_tag(address))
+        codemap.write(entry_index(address), encode_entry(entry))
+    return codemap
+
+
+def synced(address):
+    hart = Hart(HART)
+    hart.walk(Packet(FMT_SYNC, HART, address=address), CodeMap())
+    return hart
+
+
+def run(end, count):
+    return ((end << 13) | (HART << 9) | count,)
+
+
+def error(code_value):
+    return ((7 << 13) | (HART << 9) | code_value,)
+
+
+# =============================================================================
+# Walk
+# =============================================================================
+
+class WalkTest(unittest.TestCase):
+
+    def test_one_block_loop(self):
+        codemap = code((0x1000, END_BRANCH, 3, 8, 0), (0x1008, END_NONE, 5, 6, 0),
+                       (0x100E, END_JUMP, 1, 4, -14))
+        hart = synced(0x1000)
+        result = hart.walk(Packet(FMT_BRANCH, HART, count=14, branches=3, bits=0b011), codemap)
+        self.assertEqual(result.records, [run(1, 3), run(1, 3), run(0, 8)])
+        self.assertEqual(hart.address, 0x100E)
+        self.assertEqual(result.blocks, 4)
+
+    def test_call_and_return(self):
+        codemap = code((0x1000, END_CALL, 4, 8, 0x2010), (0x3010, END_RETURN, 6, 12, 0),
+                       (0x1008, END_NONE, 2, 4, 0))
+        hart = synced(0x1000)
+        result = hart.walk(Packet(FMT_BRANCH, HART, count=12), codemap)
+        self.assertEqual(result.records, [run(3, 4), run(4, 6), run(0, 2)])
+        self.assertEqual((hart.address, hart.stack), (0x100C, []))
+
+    def test_address_packet_two_units(self):
+        codemap = code((0x1000, END_NONE, 7, 10, 0))
+        hart = synced(0x1000)
+        packet = Packet(FMT_ADDRESS, HART, count=7, diff=0x12340, diff_units=2)
+        result = hart.walk(packet, codemap)
+        self.assertEqual(result.records, [run(5, 7), (0xC000 | (HART << 9) | 2, 0x2340, 0x0001)])
+        self.assertEqual(hart.address, 0x13340)
+
+    def test_run_split_at_511(self):
+        blocks = [(0x1000 + 128 * i, END_NONE, 63, 128, 0) for i in range(9)]
+        hart = synced(0x1000)
+        result = hart.walk(Packet(FMT_BRANCH, HART, count=9 * 63), code(*blocks))
+        self.assertEqual(result.records, [run(0, 504), run(0, 63)])
+
+    def test_return_stack_drops_oldest(self):
+        hart = synced(0x1000)
+        for value in range(33):
+            hart.push(value)
+        self.assertEqual(hart.stack, list(range(1, 33)))
+
+
+class FaultTest(unittest.TestCase):
+
+    def walk(self, codemap, packet, start=0x1000):
+        hart = synced(start)
+        result = hart.walk(packet, codemap)
+        self.assertFalse(hart.in_sync)
+        self.assertEqual(hart.walk(Packet(FMT_BRANCH, HART, count=1), codemap).records, [error(6)])
+        return result.records
+
+    def test_miss(self):
+        codemap = code((0x1000, END_JUMP, 2, 4, 0x800))
+        self.assertEqual(self.walk(codemap, Packet(FMT_BRANCH, HART, count=5)), [run(2, 2), error(1)])
+
+    def test_count(self):
+        codemap = code((0x1000, END_NONE, 2, 4, 0), (0x1004, END_NONE, 4, 8, 0))
+        self.assertEqual(self.walk(codemap, Packet(FMT_BRANCH, HART, count=5)), [error(2)])
+
+    def test_map(self):
+        codemap = code((0x1000, END_BRANCH, 2, 4, 0))
+        packet = Packet(FMT_BRANCH, HART, count=6, branches=2, bits=0b11)
+        self.assertEqual(self.walk(codemap, packet), [run(1, 2), run(1, 2), error(3)])
+
+    def test_stack(self):
+        codemap = code((0x1000, END_RETURN, 2, 4, 0))
+        self.assertEqual(self.walk(codemap, Packet(FMT_BRANCH, HART, count=2)), [error(4)])
+
+    def test_indirect(self):
+        codemap = code((0x1000, END_INDIRECT, 2, 4, 0))
+        self.assertEqual(self.walk(codemap, Packet(FMT_BRANCH, HART, count=2)), [error(5)])
+
+
+# =============================================================================
+# Packets, lanes and commands
+# =============================================================================
+
+class FormatTest(unittest.TestCase):
+
+    def test_packet_round_trip(self):
+        packet = Packet(FMT_ADDRESS, 9, count=300, branches=20, bits=0xABCDE,
+                        diff=-(1 << 40), diff_units=3)
+        parsed, length = parse_packet(packet.units(), 0)
+        self.assertEqual((parsed, length), (packet, 7))
+
+    def test_lane_missing_marker_aligns_on_next(self):
+        writer = LaneWriter()
+        late = (True, True, True, False)
+        writer.marker(5, present=late)
+        for _ in range(64):
+            writer.data([0x0012 | 2 << 8, 1, 2, 0, 0, 0, 0, 0], present=late)
+        writer.marker(6)
+        writer.data(Packet(FMT_SYNC, 1, address=0x1234).units()[:5] + [0, 0, 0])
+        arrivals, aligned = receive(writer.finish())
+        self.assertTrue(aligned)
+        self.assertEqual([a.packet.hart for a in arrivals], [1])
+
+    def test_commands(self):
+        beats = (command_beats(0x07, 0) + [(1, (0x01 << 56) | 0x02)]
+                 + read_command(0x00) + read_command(0x02) + read_command(0x0C))
+        records = run_commands(beats, CodeMap(), Registers())
+        self.assertEqual(records, [(0xE061,), (0xE062,),
+                                   (0xE040, 0x7DEC, 0x1014, 0, 0),
+                                   (0xE040, 0x0100, 0, 0, 0),
+                                   (0xE041, 0, 0, 0, 0)])
+
+
+if __name__ == "__main__":
+    unittest.main()
