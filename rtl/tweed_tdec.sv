@@ -297,7 +297,9 @@ module tweed_tdec
     .aligned        (aligned),
     .align_lost     (align_lost),
     .framing_error  (framing_error),
-    .bad_hart       (bad_hart)
+    .bad_hart       (bad_hart),
+    .column_valid   (column_valid),
+    .column_ready   (column_ready)
   );
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,186 @@
+// =============================================================================
+// tdec_deskew.sv : marker search and lock-step lane read
+// =============================================================================
+
+module tdec_deskew
+  import tdec_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic [LANES-1:0]       head_valid,
+  input  logic [LANES-1:0][31:0] head_data,
+  input  logic [LANES-1:0]       head_marker,
+  input  logic [LANES-1:0][6:0]  level,
+  input  logic [LANES-1:0]       flushing,
+  output logic [LANES-1:0]       pop,
+  output logic                   column_valid,
+  output logic [127:0]           column_data,
+  output logic                   column_start,
+  input  logic                   column_ready,
+  output logic                   aligned,
+  output logic                   align_lost
+);
+
+  localparam logic [6:0] HOLD_LIMIT = 7'd40;
+
+  // ---------------------------------------------------------------------------
+  // Head classification
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]      lane_hold;
+  logic [LANES-1:0]      lane_data;
+  logic [LANES-1:0]      lane_full;
+  logic [LANES-1:0][7:0] marker_sequence;
+  logic                  all_hold;
+  logic                  release_holds;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    assign lane_hold[lane] = head_valid[lane] && head_marker[lane] && !flushing[lane];
+    assign lane_data[lane] = head_valid[lane] && !head_marker[lane] && !flushing[lane];
+    assign lane_full[lane] = level[lane] >= HOLD_LIMIT;
+    assign marker_sequence[lane]  = head_data[lane][7:0];
+  end
+
+  assign all_hold      = &lane_hold;
+  assign release_holds = |(lane_hold & lane_full);
+
+  // ---------------------------------------------------------------------------
+  // Sequence comparison, one cycle ahead of its use
+  // ---------------------------------------------------------------------------
+  // The heads of holding lanes cannot change without a pop, so the comparison
+  // of a cycle in which every lane held and none popped is still good in the
+  // next cycle if every lane still holds.
+  logic                  compare_valid;
+  logic                  compare_equal;
+  logic [LANES-1:0]      compare_older;
+  logic [7:0]            compare_next;
+  logic                  sequence_equal;
+  logic [LANES-1:0]      sequence_older;
+  logic [LANES-1:0][LANES-1:0][7:0] sequence_distance;
+
+  always_comb begin
+    sequence_equal = 1'b1;
+    sequence_older = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (marker_sequence[lane] != marker_sequence[0]) begin
+        sequence_equal = 1'b0;
+      end
+      for (int other = 0; other < LANES; other++) begin
+        sequence_distance[lane][other] = marker_sequence[other] - marker_sequence[lane];
+        if (sequence_distance[lane][other] != '0 && !sequence_distance[lane][other][7]) begin
+          sequence_older[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read decision
+  // ---------------------------------------------------------------------------
+  logic             search_align;
+  logic             all_valid;
+  logic             any_flushing;
+  logic             all_marker;
+  logic             no_marker;
+  logic             marker_match;
+  logic [7:0]       expected;
+  logic             column_take;
+  logic             column_pass;
+  logic             loss;
+
+  assign search_align = all_hold && compare_valid && compare_equal;
+
+  assign all_valid    = &head_valid;
+  assign any_flushing = |flushing;
+  assign all_marker   = &head_marker;
+  assign no_marker    = ~|head_marker;
+
+  always_comb begin
+    marker_match = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (marker_sequence[lane] != expected) begin
+        marker_match = 1'b0;
+      end
+    end
+  end
+
+  // A failed column stays at the heads, and the search starts from it
+  assign column_take = aligned && !any_flushing && all_valid && column_ready
+                    && (no_marker || (all_marker && marker_match));
+  assign column_pass = column_take && no_marker;
+  assign loss        = aligned && (any_flushing
+                    || (all_valid && column_ready && !column_take));
+
+  always_comb begin
+    if (aligned) begin
+      pop = {LANES{column_take}};
+    end else if (search_align) begin
+      pop = {LANES{1'b1}};
+    end else begin
+      pop = lane_data
+          | (lane_hold & {LANES{release_holds}})
+          | (lane_hold & {LANES{all_hold && compare_valid}} & compare_older);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+  logic start_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= !aligned && all_hold && pop == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_equal <= sequence_equal;
+    compare_older <= sequence_older;
+    compare_next  <= marker_sequence[0] + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aligned       <= 1'b0;
+      align_lost    <= 1'b0;
+      start_pending <= 1'b0;
+      expected      <= '0;
+    end else begin
+      align_lost <= loss;
+      if (loss) begin
+        aligned <= 1'b0;
+      end else if (!aligned && search_align) begin
+        aligned       <= 1'b1;
+        start_pending <= 1'b1;
+        expected      <= compare_next;
+      end else if (column_take) begin
+        start_pending <= !column_pass;
+        if (!column_pass) begin
+          expected <= expected + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Column output
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column_valid <= 1'b0;
+      column_start <= 1'b0;
+    end else begin
+      column_valid <= column_pass;
+      column_start <= column_pass && start_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_pass) begin
+      column_data <= head_data;
+    end
+  end
+
+endmodule

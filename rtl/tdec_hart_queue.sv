@@ -1,0 +1,224 @@
+// =============================================================================
+// tdec_hart_queue.sv : packet queues of one engine's four harts
+// =============================================================================
+
+module tdec_hart_queue
+  import tdec_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // Parser side
+  input  packet_t [1:0]                     packet,
+  input  logic [1:0]                        packet_valid,
+  input  logic                              loss,
+  output logic [1:0]                        drops,
+
+  // Engine side, stage N of the hart in slot
+  input  logic [1:0]                        slot,
+  input  logic                              pop,
+  input  logic                              clear_marks,
+
+  output logic [HARTS_PER_ENG-1:0][1:0]     head_format,
+  output logic [HARTS_PER_ENG-1:0][15:0]    head_count,
+  output logic [HARTS_PER_ENG-1:0][4:0]     head_branches,
+  output logic [HARTS_PER_ENG-1:0][30:0]    head_map,
+  output logic [HARTS_PER_ENG-1:0][63:0]    head_address,
+  output logic [HARTS_PER_ENG-1:0][1:0]     head_diff_units,
+  output logic [HARTS_PER_ENG-1:0]          overflow_pending,
+  output logic [HARTS_PER_ENG-1:0]          loss_pending,
+
+  // Head and marks as they will be after this cycle
+  output logic [HARTS_PER_ENG-1:0]          next_head_valid,
+  output logic [HARTS_PER_ENG-1:0]          next_head_sync,
+  output logic [HARTS_PER_ENG-1:0]          next_marked,
+  output logic                              busy
+);
+
+  // A differential address has at most three units, so 48 bits and a sign
+  // extension hold it. A sync packet keeps its upper address bits in the
+  // count field, which it does not use.
+  typedef struct packed {
+    logic [1:0]  format;
+    logic [15:0] count;
+    logic [4:0]  branches;
+    logic [30:0] map;
+    logic [47:0] address;
+    logic [1:0]  diff_units;
+  } entry_t;
+
+  localparam logic [1:0] SYNC = FMT_SYNC[1:0];
+
+  // ---------------------------------------------------------------------------
+  // Arriving packets
+  // ---------------------------------------------------------------------------
+  entry_t [1:0] arriving;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      arriving[i].format     = packet[i].format;
+      arriving[i].count      = packet[i].format == SYNC ? packet[i].address[63:48] : packet[i].count;
+      arriving[i].branches   = packet[i].branches;
+      arriving[i].map        = packet[i].map;
+      arriving[i].address    = packet[i].address[47:0];
+      arriving[i].diff_units = packet[i].diff_units;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rings
+  // ---------------------------------------------------------------------------
+  entry_t [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] entry;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] overflow_mark;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] loss_mark;
+  logic   [HARTS_PER_ENG-1:0][1:0]             first;
+  logic   [HARTS_PER_ENG-1:0][2:0]             level;
+  logic   [HARTS_PER_ENG-1:0]                  head_valid;
+
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] write0;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] write1;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] overflow_mark_next;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] loss_mark_next;
+  logic   [HARTS_PER_ENG-1:0][2:0]             filled;
+  logic   [HARTS_PER_ENG-1:0]                  popping;
+  logic   [HARTS_PER_ENG-1:0]                  overflow_pending_next;
+  logic   [HARTS_PER_ENG-1:0]                  loss_pending_next;
+  logic   [HARTS_PER_ENG-1:0][1:0]             dropped;
+
+  // Space is judged on the level at the start of the cycle, so an entry that
+  // the engine frees is offered again from the next cycle. Marks of a cycle go
+  // on the last entry after that cycle's arrivals.
+  always_comb begin
+    for (int h = 0; h < HARTS_PER_ENG; h++) begin
+      logic       arrive0;
+      logic       arrive1;
+      logic       accept0;
+      logic       accept1;
+      logic [1:0] tail;
+      logic [1:0] last;
+
+      arrive0 = packet_valid[0] && packet[0].hart == {2'(INDEX), 2'(h)};
+      arrive1 = packet_valid[1] && packet[1].hart == {2'(INDEX), 2'(h)};
+      accept0 = arrive0 && level[h] != 3'(QUEUE_DEPTH);
+      accept1 = arrive1 && level[h] + 3'(accept0) != 3'(QUEUE_DEPTH);
+      tail    = first[h] + level[h][1:0];
+
+      filled[h]  = level[h] + 3'(accept0) + 3'(accept1);
+      last       = first[h] + filled[h][1:0] - 2'd1;
+      dropped[h] = 2'(arrive0 && !accept0) + 2'(arrive1 && !accept1);
+      popping[h] = pop && slot == 2'(h);
+
+      overflow_mark_next[h] = overflow_mark[h];
+      loss_mark_next[h]     = loss_mark[h];
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        write0[h][k] = accept0 && tail == 2'(k);
+        write1[h][k] = accept1 && tail + 2'(accept0) == 2'(k);
+        if (write0[h][k] || write1[h][k]) begin
+          overflow_mark_next[h][k] = 1'b0;
+          loss_mark_next[h][k]     = 1'b0;
+        end
+        if (filled[h] != 3'd0 && last == 2'(k)) begin
+          if (dropped[h] != 2'd0) begin
+            overflow_mark_next[h][k] = 1'b1;
+          end
+          if (loss) begin
+            loss_mark_next[h][k] = 1'b1;
+          end
+        end
+      end
+
+      // A popped packet's marks are sent in the hart's next slot
+      overflow_pending_next[h] = overflow_pending[h] && !(clear_marks && slot == 2'(h));
+      loss_pending_next[h]     = loss_pending[h] && !(clear_marks && slot == 2'(h));
+      if (loss && filled[h] == 3'd0) begin
+        loss_pending_next[h] = 1'b1;
+      end
+      if (popping[h] && overflow_mark_next[h][first[h]]) begin
+        overflow_pending_next[h] = 1'b1;
+      end
+      if (popping[h] && loss_mark_next[h][first[h]]) begin
+        loss_pending_next[h] = 1'b1;
+      end
+    end
+  end
+
+  // Next head, with this cycle's pop and arrivals
+  always_comb begin
+    for (int h = 0; h < HARTS_PER_ENG; h++) begin
+      logic [1:0] first_next;
+      logic [1:0] format_next;
+
+      first_next  = first[h] + 2'(popping[h]);
+      format_next = entry[h][first_next].format;
+      if (write1[h][first_next]) begin
+        format_next = arriving[1].format;
+      end else if (write0[h][first_next]) begin
+        format_next = arriving[0].format;
+      end
+
+      next_head_valid[h] = filled[h] != 3'(popping[h]);
+      next_head_sync[h]  = format_next == SYNC;
+      next_marked[h]     = overflow_pending_next[h] || loss_pending_next[h];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first            <= '0;
+      level            <= '0;
+      overflow_mark    <= '0;
+      loss_mark        <= '0;
+      overflow_pending <= '0;
+      loss_pending     <= '0;
+    end else begin
+      for (int h = 0; h < HARTS_PER_ENG; h++) begin
+        first[h] <= first[h] + 2'(popping[h]);
+        level[h] <= filled[h] - 3'(popping[h]);
+      end
+      overflow_mark    <= overflow_mark_next;
+      loss_mark        <= loss_mark_next;
+      overflow_pending <= overflow_pending_next;
+      loss_pending     <= loss_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HARTS_PER_ENG; h++) begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (write1[h][k]) begin
+          entry[h][k] <= arriving[1];
+        end else if (write0[h][k]) begin
+          entry[h][k] <= arriving[0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    drops = '0;
+    for (int h = 0; h < HARTS_PER_ENG; h++) begin
+      entry_t head;
+      head = entry[h][first[h]];
+      drops = drops + dropped[h];
+      head_valid[h]      = level[h] != 3'd0;
+      head_format[h]     = head.format;
+      head_count[h]      = head.count;
+      head_branches[h]   = head.branches;
+      head_map[h]        = head.map;
+      head_diff_units[h] = head.diff_units;
+      if (head.format == SYNC) begin
+        head_address[h] = {head.count, head.address};
+      end else begin
+        head_address[h] = {{16{head.address[47]}}, head.address};
+      end
+    end
+  end
+
+  assign busy = |head_valid || |overflow_pending || |loss_pending;
+
+endmodule
