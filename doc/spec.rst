@@ -16,10 +16,13 @@ program flow to the capture buffer as 16-bit record slots, eight to a beat, on a
 band on a 64-bit AXI4-Stream from the host link.
 
 The block is one flat level, ``tweed_tdec``, in ASAP7 at an 800 MHz core clock.
-It holds 12 SRAM macros and about 50,000 placed cells.
+It holds 11 SRAM macros and about 90,000 cells.
 
 The units are listed below in data-flow order. ``ENGINES`` is a package
-constant, 4 in this design.
+constant, 3 in this design, so the block serves 12 harts. The plan allows 3 or
+4 engines, and trial synthesis chose 3 (section 12.3). Elaboration fails when
+``ENGINES`` exceeds the number of banks, because a fifth engine would meet four
+single-port banks in every cycle and add no block a cycle.
 
 .. table:: Units
 
@@ -693,7 +696,8 @@ The floorplan follows the data from west to east.
    Lane column           The four lane buffers, pins facing west, lane 0 southernmost
    West centre           Deskew and parser
    Centre                Four code-map banks in two back-to-back columns; engines 0 and 1 on
-                         the west side and 2 and 3 on the east side; return stacks beside them
+                         the west side and engine 2 on the east side; return stacks beside
+                         them, and the fourth engine's place left empty
    East                  Formatter in the south, configuration in the north, beside their pins
    ====================  ======================================================================
 
@@ -711,8 +715,8 @@ The lanes carry 4 x 32 bits x 500 MHz = 64 Gbit/s, 80 bits a core cycle, one
 128-bit column every 1.6 cycles. Packets are at least 48 bits, so they arrive at
 up to 1.67 a cycle, and the parser takes two a cycle.
 
-Four engines walk up to four blocks a cycle, so runs need at most four slots a
-cycle. An address packet with m map units and d differential units is
+Three engines walk up to three blocks a cycle, so runs need at most three slots
+a cycle (four with a fourth engine). An address packet with m map units and d differential units is
 2 + m + d units long and sends d + 1 address slots. With m of at least 1 and d
 of at most 3, the highest share is a 6-unit packet (96 bits) with 4 address
 slots, so address records need at most 80 / 96 x 4 = 3.3 slots a cycle at the
@@ -738,3 +742,13 @@ the slow corner are given below. The macro's clock-to-output is 218 ps typical,
    T      Response crossbar, engine response register                     300 ps
    N      Hit check, decode, two 64-bit adds, selection, address register 750 ps
    =====  ==============================================================  ========
+
+12.3 Number of engines
+----------------------
+
+The first synthesis with four engines gave 108,926 cells (18,985 um2 with
+macros), of which each engine with its hart queues and return stack took about
+20,500. Three engines come to about 88,000 cells, nearer the planned 50,000, so
+``ENGINES`` is 3. The block then walks three blocks a cycle, one for each
+engine, and its 11 macros are four code-map banks, three return stacks and four
+lane buffers.

@@ -7,7 +7,7 @@ package tdec_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int ENGINES       = 4;
+  localparam int ENGINES       = 3;
   localparam int BANKS         = 4;
   localparam int HARTS_PER_ENG = 4;
   localparam int HARTS         = ENGINES * HARTS_PER_ENG;

@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table below
+lists them in order. WNS and TNS are setup slack of core_clk at the slow corner
+in ns, hold is the worst hold slack at the fast corner, and area is the
+synthesized or placed cell area with macros.
+
+.. table:: Runs
+
+   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
+   Run  Purpose                         Stage       WNS       TNS        Hold     Overflow  DRC    Area (um2)
+   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
+   01   Trial synthesis, four engines   synthesis   n/a       n/a        n/a      n/a       n/a    18,985
+   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
