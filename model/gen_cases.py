@@ -17,7 +17,7 @@ from tdec_model import (  # noqa: E402
     load_command, read_command, write_command, command_beats, beat_hex,
     record_hex, run_case,
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
-    END_ICALL, END_RESERVED, FMT_SYNC, FMT_BRANCH, FMT_ADDRESS, HARTS,
+    END_ICALL, END_RESERVED, FMT_SYNC, FMT_BRANCH, FMT_ADDRESS, ENGINES, HARTS,
     MAP_ENTRIES, MASK64, REC_CONTROL, REG_ID, REG_STATUS, REG_SYNC, REG_DROPS,
     REG_BLOCKS, CORE_CYCLES_PER_LINE, marker_word, data_word,
 )
@@ -613,7 +613,7 @@ def case_random():
     code = Code(rng)
     mains = []
     leaves = []
-    for engine in range(4):
+    for engine in range(ENGINES):
         main, leaf = mixed_program(rng, code, engine, size=rng.randrange(6, 12),
                                    leaves=3, prefix="e%d" % engine, unused_offsets=True)
         mains.append(main)
@@ -682,7 +682,7 @@ def case_workload():
     walkers = {}
     entries = {}
     spin = {}
-    for engine in range(4):
+    for engine in range(ENGINES):
         prefix = "e%d" % engine
         names = []
         for number in range(3):
@@ -696,6 +696,11 @@ def case_workload():
         main[3] = Block(small_count(rng), 24, END_CALL, ("func", names[0]))
         main[4] = Block(small_count(rng), 16, END_BRANCH, ("local", 6), 0.9)
         main[5] = Block(small_count(rng), 32, END_INDIRECT)
+
+        # Only block 4 falls into the indirect block, so few packets are one or two blocks long
+        for block in main:
+            if block.target == ("local", 5):
+                block.target = ("local", 6)
         code.place(prefix + "main", 0, main, engine)
         far = random_function(rng, 4, END_JUMP, names[1:], engine, loop_bias=0.85)
         far[-1].target = ("func", prefix + "main")
@@ -750,7 +755,8 @@ def case_workload():
     while any(d.track.occupancy(traffic.now())[1] > 0 for d in drivers):
         traffic.pad()
 
-    # Full lane rate: 64-bit address packets of three taken blocks each
+    # One-block loops in 64-bit address packets of three taken blocks each. At the
+    # full lane rate these offer 3.75 blocks a cycle, so the three engines set the pace.
     for turn in range(20):
         for driver in drivers:
             entry = code.codemap.lookup(driver.hart.address)
@@ -814,12 +820,14 @@ def drop_map_bit(packet):
     return True
 
 
-def framing(rng, traffic, drivers, syncs, units):
+def framing(rng, traffic, drivers, syncs, units, extra=()):
     """A bad packet, then packets that the parser must discard up to the
     next marker column. Every hart gets a loss mark."""
     traffic.hold_marker()
     traffic.send(Packet(0, 0, raw=tuple(units)))
     lose_all(drivers, traffic.now())
+    for packet in extra:
+        traffic.send(packet)
     discarded_packets(rng, traffic, syncs, rng.randrange(3, 8))
     traffic.next_marker()
 
@@ -873,6 +881,19 @@ def case_faults():
         unsynced_probe(rng, drivers[number], traffic)
     send_paced(rng, traffic, drivers, 500)
 
+    # Packets for harts 12 to 15, each dropped with a link error
+    bad_harts = (
+        Packet(FMT_SYNC, HARTS, address=syncs.next(main[0])),
+        Packet(FMT_BRANCH, HARTS + 1, count=7, branches=3, bits=0b101),
+        Packet(FMT_ADDRESS, 15, count=12, branches=18, bits=0x2A5A5, diff=-0x40, diff_units=1),
+        Packet(FMT_BRANCH, 14, count=0xFFFF, branches=31, bits=(1 << 31) - 1),
+        Packet(FMT_ADDRESS, HARTS, count=3, diff=0x123456789, diff_units=3),
+    )
+    for packet in bad_harts:
+        send_paced(rng, traffic, drivers, traffic.line() + 40)
+        traffic.send(packet)
+    send_paced(rng, traffic, drivers, traffic.line() + 100)
+
     # Framing errors, each discarding up to the next marker column
     bad_packets = (
         [header(9, 2, 0, 0), 0x0005, 0x0001],
@@ -880,13 +901,16 @@ def case_faults():
         [header(FMT_SYNC, 4, 2, 4), 0x1000, 0x8000, 0, 0],
         [header(FMT_BRANCH, 5, 0, 1), 0x0000, 0x0001],
     )
-    for units in bad_packets:
+    for index, units in enumerate(bad_packets):
         send_paced(rng, traffic, drivers, traffic.line() + 60, stop=lambda t: t.segment > 40)
         for driver in drivers:
             if driver.hart.in_sync and driver.room(traffic.now(), 3):
                 driver.send(traffic, driver.next_packet(rng))
                 break
-        framing(rng, traffic, drivers, syncs, units)
+
+        # A discarded bad-hart packet sends no record
+        extra = [Packet(FMT_SYNC, 13, address=syncs.next(main[0]))] if index == 0 else []
+        framing(rng, traffic, drivers, syncs, units, extra)
         for number in rng.sample(range(HARTS), 4):
             unsynced_probe(rng, drivers[number], traffic)
     send_paced(rng, traffic, drivers, traffic.line() + 400)
@@ -906,10 +930,13 @@ def case_faults():
     early += write_command(REG_ID, 0x1234) + read_command(REG_ID)
     early += write_command(REG_DROPS, 0) + read_command(REG_DROPS)
     early += read_command(0x01) + read_command(0x0C) + read_command(0xFF)
+    early += write_command(REG_BLOCKS + ENGINES, 5) + read_command(REG_BLOCKS + ENGINES)
     early += read_command(REG_SYNC) + read_command(REG_BLOCKS)
     late = read_command(REG_STATUS) + read_command(REG_SYNC) + read_command(REG_DROPS)
-    late += sum((read_command(REG_BLOCKS + e) for e in range(4)), [])
-    late += read_command(0x07) + write_command(REG_STATUS, 0x40) + read_command(REG_STATUS)
+    late += sum((read_command(REG_BLOCKS + e) for e in range(ENGINES)), [])
+    late += read_command(REG_BLOCKS + ENGINES) + read_command(0x07)
+    late += write_command(REG_STATUS, 0x80) + read_command(REG_STATUS)
+    late += write_command(REG_STATUS, 0x40) + read_command(REG_STATUS)
     return Case("faults", lanes, early, late, late_start=settle, timing=timing)
 
 
@@ -987,13 +1014,13 @@ def case_load():
     rng = random.Random(606)
     code = Code(rng)
 
-    # Engines 0 and 1 in bank 0, engines 2 and 3 in their own banks
+    # Engines 0 and 1 in bank 0, engine 2 in bank 2
     spins = []
     for number in range(8):
         block = Block(rng.randrange(20, 60), 8 * rng.randrange(1, 20), END_JUMP, ("local", 0))
         spins.append(code.place("spin%d" % number, number % 4, [block], bank=0)[0].address)
     programs = {}
-    for engine, bank in ((0, 0), (1, 0), (2, 2), (3, 3)):
+    for engine, bank in ((0, 0), (1, 0), (2, 2)):
         programs[engine] = mixed_program(rng, code, engine, size=8, leaves=2, bank=bank,
                                          prefix="e%d" % engine)
     code.resolve()

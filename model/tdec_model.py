@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 # Sizes and codes
 # =============================================================================
 
-ENGINES = 4
+ENGINES = 3
 HARTS = 4 * ENGINES
 LANES = 4
 QUEUE_DEPTH = 4

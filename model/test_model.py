@@ -6,8 +6,8 @@ import unittest
 
 from model.tdec_model import (
     CodeMap, Entry, Hart, LaneWriter, Packet, address_tag, encode_entry,
-    entry_index, parse_packet, receive, run_commands, read_command,
-    command_beats, Registers,
+    entry_index, parse_packet, receive, run_case, run_commands, read_command,
+    write_command, command_beats, Registers, HARTS,
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     FMT_SYNC, FMT_BRANCH, FMT_ADDRESS,
 )
@@ -139,12 +139,28 @@ class FormatTest(unittest.TestCase):
 
     def test_commands(self):
         beats = (command_beats(0x07, 0) + [(1, (0x01 << 56) | 0x02)]
-                 + read_command(0x00) + read_command(0x02) + read_command(0x0C))
+                 + read_command(0x00) + read_command(0x02) + read_command(0x0A)
+                 + write_command(0x0B, 1) + read_command(0x0B) + read_command(0x0C))
         records = run_commands(beats, CodeMap(), Registers())
         self.assertEqual(records, [(0xE061,), (0xE062,),
-                                   (0xE040, 0x7DEC, 0x1014, 0, 0),
+                                   (0xE040, 0x7DEC, 0x0C13, 0, 0),
                                    (0xE040, 0x0100, 0, 0, 0),
+                                   (0xE040, 0, 0, 0, 0),
+                                   (0xE041, 0, 0, 0, 0),
                                    (0xE041, 0, 0, 0, 0)])
+
+    def test_bad_hart(self):
+        writer = LaneWriter()
+        writer.marker(1)
+        units = (Packet(FMT_SYNC, HARTS, address=0x1000).units()
+                 + Packet(FMT_SYNC, 2, address=0x2000).units())
+        writer.data(units[:8])
+        writer.data(units[8:] + [0] * 6)
+        late = read_command(0x02) + write_command(0x02, 0x80) + read_command(0x02)
+        outcome = run_case([], writer.finish(), late)
+        self.assertEqual(outcome.records, [(0xE023,), (0xC40C, 0x2000, 0, 0, 0),
+                                           (0xE040, 0x0090, 0, 0, 0),
+                                           (0xE040, 0x0010, 0, 0, 0)])
 
 
 if __name__ == "__main__":
