@@ -37,7 +37,7 @@ module tdec_deskew
     assign lane_hold[lane] = head_valid[lane] && head_marker[lane] && !flushing[lane];
     assign lane_data[lane] = head_valid[lane] && !head_marker[lane] && !flushing[lane];
     assign lane_full[lane] = level[lane] >= HOLD_LIMIT;
-    assign marker_sequence[lane]  = head_data[lane][7:0];
+    assign marker_sequence[lane] = head_data[lane][7:0];
   end
 
   assign all_hold      = &lane_hold;
@@ -55,22 +55,21 @@ module tdec_deskew
   logic [7:0]            compare_next;
   logic                  sequence_equal;
   logic [LANES-1:0]      sequence_older;
-  logic [LANES-1:0][LANES-1:0][7:0] sequence_distance;
 
-  always_comb begin
-    sequence_equal = 1'b1;
-    sequence_older = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (marker_sequence[lane] != marker_sequence[0]) begin
-        sequence_equal = 1'b0;
-      end
-      for (int other = 0; other < LANES; other++) begin
-        sequence_distance[lane][other] = marker_sequence[other] - marker_sequence[lane];
-        if (sequence_distance[lane][other] != '0 && !sequence_distance[lane][other][7]) begin
-          sequence_older[lane] = 1'b1;
-        end
-      end
+  assign sequence_equal = marker_sequence == {LANES{marker_sequence[0]}};
+
+  // Older: some other lane is ahead by 1 to 127 modulo 256
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_older
+    logic [LANES-1:0] behind;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      logic [7:0] distance;
+
+      assign distance      = marker_sequence[other] - marker_sequence[lane];
+      assign behind[other] = distance != '0 && !distance[7];
     end
+
+    assign sequence_older[lane] = |behind;
   end
 
   // ---------------------------------------------------------------------------
@@ -94,14 +93,7 @@ module tdec_deskew
   assign all_marker   = &head_marker;
   assign no_marker    = ~|head_marker;
 
-  always_comb begin
-    marker_match = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (marker_sequence[lane] != expected) begin
-        marker_match = 1'b0;
-      end
-    end
-  end
+  assign marker_match = marker_sequence == {LANES{expected}};
 
   // A failed column stays at the heads, and the search starts from it
   assign column_take = aligned && !any_flushing && all_valid && column_ready

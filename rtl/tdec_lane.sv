@@ -368,8 +368,11 @@ module tdec_lane
     end
   end
 
-  assign head_data   = head_entry[head_read][31:0];
-  assign head_marker = head_entry[head_read][32];
+  logic [32:0] head_word;
+
+  assign head_word   = head_entry[head_read];
+  assign head_data   = head_word[31:0];
+  assign head_marker = head_word[32];
 
   // ---------------------------------------------------------------------------
   // Level

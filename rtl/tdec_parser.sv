@@ -27,7 +27,7 @@ module tdec_parser
   // Columns are written once into a ring of four slots. The parse position is
   // always in the head slot and the window is the head slot and the next one.
   // A slot freed in one cycle is not written again before the next cycle ends,
-  // so the field stage reads its packets from the ring a cycle later.
+  // so the extract stage reads its packets from the ring a cycle later.
   logic [SLOTS-1:0][127:0] slot_data;
   logic [SLOTS-1:0]        slot_valid;
   logic [SLOTS-1:0]        slot_start;
@@ -318,7 +318,7 @@ module tdec_parser
     field_offset <= chosen.second_offset;
   end
 
-  logic [21:0][15:0] view;
+  logic [351:0] view;
 
   assign view = {96'b0, slot_data[field_column + 2'd1], slot_data[field_column]};
 
@@ -344,8 +344,8 @@ module tdec_parser
   end
 
   always_ff @(posedge clk) begin
-    first_units  <= view[field_unit +: 7];
-    second_units <= view[field_offset +: 7];
+    first_units  <= view[16 * field_unit +: 112];
+    second_units <= view[16 * field_offset +: 112];
   end
 
   // ---------------------------------------------------------------------------
@@ -401,24 +401,35 @@ module tdec_parser
 
   assign first_fields   = decode(first_units);
   assign second_fields  = decode(second_units);
-  assign first_hart_ok  = 32'(first_fields.hart) < HARTS;
-  assign second_hart_ok = 32'(second_fields.hart) < HARTS;
+  assign first_hart_ok  = {1'b0, first_fields.hart} < 5'(HARTS);
+  assign second_hart_ok = {1'b0, second_fields.hart} < 5'(HARTS);
   assign first_valid    = extract_first && first_hart_ok;
   assign second_valid   = extract_second && second_hart_ok;
 
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
+  // Two rejected packets in one cycle give two bad_hart pulses, the second one
+  // a cycle later.
+  logic [1:0] bad_pending;
+  logic [2:0] bad_total;
+
+  assign bad_total = {1'b0, bad_pending}
+                   + {2'b0, extract_first && !first_hart_ok}
+                   + {2'b0, extract_second && !second_hart_ok};
+
   // A lone packet always leaves in slot 0
   always_ff @(posedge clk) begin
     if (reset || !aligned) begin
       packet_valid  <= '0;
       framing_error <= 1'b0;
       bad_hart      <= 1'b0;
+      bad_pending   <= '0;
     end else begin
       packet_valid  <= {first_valid && second_valid, first_valid || second_valid};
       framing_error <= extract_error;
-      bad_hart      <= (extract_first && !first_hart_ok) || (extract_second && !second_hart_ok);
+      bad_hart      <= bad_total != '0;
+      bad_pending   <= (bad_total > 3'd3) ? 2'd3 : (bad_total == '0) ? 2'd0 : 2'(bad_total - 3'd1);
     end
   end
 
