@@ -390,7 +390,7 @@ empties it.
 ---------------------------
 
 Each engine has a queue of 4 record groups. A lookup goes on from stage T only
-when the record queue has two free entries, counting the group of the lookup in
+when the record queue has a free entry, counting the group of the lookup in
 stage N as taken. Otherwise it is treated as a lost arbitration: the hart keeps
 its state and the lookup repeats in its next slot. An engine
 therefore never stalls its pipeline, and no record is lost or repeated.

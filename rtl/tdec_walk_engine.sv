@@ -211,8 +211,8 @@ module tdec_walk_engine
     end
   end
 
-  // Two free groups with stage N's counted as taken, else replay
-  assign t_room = record_level + 3'(n_valid) <= 3'(RECORD_DEPTH - 2);
+  // One free group with stage N's counted as taken, else replay
+  assign t_room = record_level + 3'(n_valid) <= 3'(RECORD_DEPTH - 1);
   assign t_go   = t_valid && !t_lost && t_room;
 
   // Age: slots lost in a row, to arbitration or to replay
