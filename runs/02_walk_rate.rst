@@ -2,8 +2,8 @@
 Run 02: Walk Rate on the Workload
 =====================================
 
-The first bench run of the workload (``+test=workload``, RTL of commit
-e5e0a8f's parent with the engine's record-queue rule of two free entries)
+The first bench run of the workload (``+test=workload`` on the walk engine of
+commit a756ad5, three engines, with the record-queue rule of two free entries)
 printed a walk rate just over the goal::
 
    FIGURE parser_cycles_per_word 1.0000
@@ -31,7 +31,7 @@ entries usable instead of two for bursts of long groups from several engines.
    Replays in the window         6         0
    ============================  ========  ========
 
-All twelve bench runs pass after the change. The figure has no margin left in
+All twelve bench runs pass after the change (commit c74a2c3). The figure has no margin left in
 this window, and a workload with more or longer address records would need a
 deeper record queue or a formatter that fills a beat past a group that does
 not fit.
