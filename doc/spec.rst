@@ -298,14 +298,21 @@ and released through a two-flop reset synchronizer. All other registers use a
 synchronous reset from their domain's synchronizer.
 
 A lane buffer spans two domains, so a reset of either side flushes the lane by a
-request and acknowledge handshake. The side in reset raises its request and
-holds its pointer. The other side, on the synchronized request, stops using the
-lane (the core side stops reading, cancels reads in flight and drops
-alignment, and the write side stops writing), zeroes its own pointer and
-raises its acknowledge. On the synchronized acknowledge the first side zeroes
-its pointer and drops its request, and the other side then drops its
-acknowledge. No Gray bus changes while the other side samples it for use, and
-the lane reads as empty on the core side throughout.
+request and acknowledge handshake. The side in reset raises its request at the
+first edge of the reset and holds its pointer. The other side, on the
+synchronized request, stops using the lane (the core side stops reading,
+cancels reads in flight and drops alignment, and the write side stops
+writing), zeroes its own pointer and, one cycle later, raises its acknowledge,
+which it holds while it sees the request. On the synchronized acknowledge the
+first side zeroes its pointer. Its request stays up until the reset is
+released and the acknowledge has been seen, so a short reset still completes
+its round. No Gray bus changes while the other side samples it for use, and
+the lane reads as empty on the core side throughout. Every handshake flop
+takes a known value at the first edge of its domain's reset, so the lanes are
+known after reset from any power-up state. A new reset of the same lane must
+not start before the acknowledge of the previous round has fallen (about 10 ns
+after the release), because a request would otherwise meet the old
+acknowledge.
 
 8.3 Modes
 ---------

@@ -127,44 +127,16 @@ module tdec_lane
   // ---------------------------------------------------------------------------
   // Write side flush handshake
   // ---------------------------------------------------------------------------
-  // One round for each reset. A finished round counts only while the own
-  // pointer is still zero, so a random power-up state either holds both
-  // pointers at zero or starts a round. Unknown states fall through to a
-  // request.
-  logic rx_zeroed;
-  logic rx_done;
-  logic rx_settled;
-  logic rx_hold;
-  logic rx_zero_pointer;
-  logic rx_blocked;
+  // The request follows the reset and is held until the core side has
+  // acknowledged it, so a short reset still completes its round. It takes a
+  // known value at the first edge of the reset whatever the power-up state.
+  logic       rx_hold;
+  logic       rx_zero_pointer;
+  logic       rx_blocked;
   logic [6:0] write_pointer;
 
-  assign rx_settled = rx_done && write_pointer == '0 && write_gray == '0;
-
   always_ff @(posedge rx_clk) begin
-    if (rx_request) begin
-      if (rx_zeroed) begin
-        rx_request <= 1'b0;
-        rx_zeroed  <= 1'b0;
-      end else if (core_acknowledge_rx) begin
-        rx_zeroed <= 1'b1;
-      end
-    end else begin
-      rx_zeroed <= 1'b0;
-      if (!rx_reset || rx_settled || core_acknowledge_rx) begin
-        rx_request <= 1'b0;
-      end else begin
-        rx_request <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge rx_clk) begin
-    if (rx_request && rx_zeroed) begin
-      rx_done <= rx_reset;
-    end else if (!rx_reset) begin
-      rx_done <= 1'b0;
-    end
+    rx_request <= rx_reset || (rx_request && !core_acknowledge_rx);
   end
 
   // Core flush: zero the pointer first, acknowledge one cycle later
@@ -173,8 +145,7 @@ module tdec_lane
     rx_acknowledge <= core_request_rx && rx_hold;
   end
 
-  assign rx_zero_pointer = core_request_rx
-                        || (rx_request && !rx_zeroed && core_acknowledge_rx);
+  assign rx_zero_pointer = core_request_rx || (rx_request && core_acknowledge_rx);
   assign rx_blocked      = rx_reset || rx_request || core_request_rx || rx_acknowledge;
 
   // ---------------------------------------------------------------------------
@@ -244,39 +215,12 @@ module tdec_lane
   // ---------------------------------------------------------------------------
   // Core side flush handshake
   // ---------------------------------------------------------------------------
-  logic core_zeroed;
-  logic core_done;
-  logic core_settled;
   logic core_hold;
   logic core_zero_pointer;
   logic core_stop;
 
-  assign core_settled = core_done && read_pointer == '0 && read_gray == '0;
-
   always_ff @(posedge core_clk) begin
-    if (core_request) begin
-      if (core_zeroed) begin
-        core_request <= 1'b0;
-        core_zeroed  <= 1'b0;
-      end else if (rx_acknowledge_core) begin
-        core_zeroed <= 1'b1;
-      end
-    end else begin
-      core_zeroed <= 1'b0;
-      if (!core_reset || core_settled || rx_acknowledge_core) begin
-        core_request <= 1'b0;
-      end else begin
-        core_request <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_request && core_zeroed) begin
-      core_done <= core_reset;
-    end else if (!core_reset) begin
-      core_done <= 1'b0;
-    end
+    core_request <= core_reset || (core_request && !rx_acknowledge_core);
   end
 
   // Write-side flush: zero the pointer first, acknowledge one cycle later
@@ -285,8 +229,7 @@ module tdec_lane
     core_acknowledge <= rx_request_core && core_hold;
   end
 
-  assign core_zero_pointer = rx_request_core
-                          || (core_request && !core_zeroed && rx_acknowledge_core);
+  assign core_zero_pointer = rx_request_core || (core_request && rx_acknowledge_core);
   assign core_stop         = core_reset || rx_request_core || core_hold || core_request;
 
   always_ff @(posedge core_clk) begin
