@@ -353,8 +353,10 @@ cycles per block.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer. The minimum lengths below cover every clock, pipeline and
-handshake that a reset must clear. A reset shorter than its minimum leaves the
-lane flush to finish after the release, with the lane empty meanwhile.
+handshake that a reset must clear while it is asserted. The lane flush of a
+reset ends after its release: every lane's write side (for ``core_rst_n``) or
+lane N's (for ``rx_rst_nN``) drops the words that arrive up to 12 ns after the
+release, and the lane reads as empty meanwhile.
 
 .. table:: Minimum reset lengths
 

@@ -57,7 +57,9 @@ Each lane writes its data words and markers into its own ``fakeregfile_64x64``
 on ``rx_clkN`` and the core side reads them on ``core_clk``. An entry holds the
 32-bit word and a marker flag. The write pointer crosses to ``core_clk`` and the
 read pointer to ``rx_clkN`` as 7-bit Gray codes through two-flop synchronizers.
-The buffer is full at 64 entries. A word that arrives at a full buffer is
+The buffer is full at 64 entries, and the core side holds up to three more words
+in its head registers, so a lane that is not read takes 67 words. A word that
+arrives at a full buffer is
 dropped, and the lane's overflow flag in the STATUS register is set (the event
 crosses to ``core_clk`` as a toggle). The flag is set once for each run of
 dropped words.

@@ -19,7 +19,7 @@ from tdec_model import (  # noqa: E402
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     END_ICALL, END_RESERVED, FMT_SYNC, FMT_BRANCH, FMT_ADDRESS, ENGINES, HARTS,
     MAP_ENTRIES, MASK64, REC_CONTROL, REG_ID, REG_STATUS, REG_SYNC, REG_DROPS,
-    REG_BLOCKS, CORE_CYCLES_PER_LINE, marker_word, data_word,
+    REG_BLOCKS, CORE_CYCLES_PER_LINE, marker_word, data_word, deskew, parse_packet, signed,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1196,11 +1196,298 @@ def case_reset():
 
 
 # =============================================================================
+# parser and corners: parser ring positions, run limit, deep stacks, map
+# faults and a long walk
+# =============================================================================
+
+def any_unsynced_packet(rng, hart):
+    """A branch or address packet of any shape, for a hart out of sync. Map
+    sizes of 17 to 20 bits and three-unit differences are favoured."""
+    roll = rng.random()
+    branches = rng.randrange(17, 21) if roll < 0.4 else rng.randrange(32)
+    bits = rng.getrandbits(branches) if branches else 0
+    count = rng.randrange(1, 0x10000)
+    if rng.random() < 0.45:
+        return Packet(FMT_BRANCH, hart, count=count, branches=branches, bits=bits)
+    units = rng.choice((1, 2, 3, 3))
+    diff = signed(rng.getrandbits(16 * units), 16 * units)
+    return Packet(FMT_ADDRESS, hart, count=count, branches=branches, bits=bits, diff=diff,
+                  diff_units=units)
+
+
+def send_unsynced(rng, traffic, drivers, until):
+    """Packets for out-of-sync harts whenever some queue certainly has room,
+    so that they come in dense bursts."""
+    while traffic.line() < until:
+        time = traffic.now()
+        ready = [driver for driver in drivers if driver.room(time, 3)]
+        if not ready:
+            traffic.pad()
+            continue
+        driver = rng.choice(ready)
+        packet = any_unsynced_packet(rng, driver.hart.number)
+        traffic.send(packet)
+        driver.track.packet(time, packet, driver.code.codemap)
+
+
+def cut_segment(rng, traffic, drivers, columns, ring):
+    """Ends a segment with a packet that the marker column cuts off. The
+    column after the marker lands in parser ring slot ring, which counts data
+    columns from the first marker of the case."""
+    traffic.hold_marker()
+    if traffic.units:
+        traffic.pad()
+    while traffic.segment < 63 or (columns["data"] + 1) % 4 != ring:
+        traffic.pad()
+    while True:
+        first = any_unsynced_packet(rng, rng.randrange(HARTS))
+        cut = any_unsynced_packet(rng, rng.randrange(HARTS))
+        room = 8 - len(first.units())
+        if room > 0 and len(cut.units()) > room:
+            break
+    driver = drivers[first.hart]
+    time = traffic.now()
+    if driver.room(time, 3):
+        traffic.send(first)
+        driver.track.packet(time, first, driver.code.codemap)
+    else:
+        traffic.send(Packet(0, 0, raw=(0,) * len(first.units())))
+    traffic.send(Packet(0, 0, raw=tuple(cut.units()[:room])))
+    lose_all(drivers, traffic.now())
+    traffic.marker()
+
+
+def ring_coverage(lanes):
+    """Start units in the parser ring of every packet that the parser reads,
+    as (ring unit, header) pairs."""
+    starts = []
+    column = 0
+    segment = None
+
+    def scan(units, rings):
+        position = 0
+        while position < len(units):
+            if units[position] & 0xF == 0:
+                position = (position // 8 + 1) * 8
+                continue
+            packet, length = parse_packet(units, position)
+            if packet is None:
+                return
+            starts.append((rings[position], units[position]))
+            position += length
+
+    for kind, _, units in deskew(lanes):
+        if kind == "column":
+            if segment is not None:
+                segment[0].extend(units)
+                segment[1].extend(8 * (column % 4) + offset for offset in range(8))
+            column += 1
+            continue
+        if segment:
+            scan(*segment)
+        segment = ([], []) if kind == "start" else None
+    if segment:
+        scan(*segment)
+    return starts
+
+
+def scripted_packet(code, hart, bits, count=None):
+    """A branch packet that walks from the hart's address with the given map
+    bits, up to the branch that finds none left. With count given, the
+    packet carries that count instead, so the walk goes on into a fault."""
+    state = hart.copy()
+    total = 0
+    used = 0
+    while True:
+        entry = code.codemap.lookup(state.address)
+        if entry.end == END_BRANCH and used == len(bits):
+            break
+        if entry.end == END_RETURN and not state.stack:
+            break
+        taken = entry.end == END_BRANCH and bits[used]
+        used += entry.end == END_BRANCH
+        total += entry.instructions
+        start = state.address
+        if entry.end == END_CALL:
+            state.push((start + entry.length) & MASK64)
+        if entry.end == END_RETURN:
+            state.address = state.stack.pop()
+        elif entry.end in (END_JUMP, END_CALL) or taken:
+            state.address = (start + entry.offset) & MASK64
+        else:
+            state.address = (start + entry.length) & MASK64
+    value = sum(bit << i for i, bit in enumerate(bits))
+    return Packet(FMT_BRANCH, hart.number, count=count or total, branches=len(bits), bits=value)
+
+
+def straight_chain(last, end_instructions):
+    """Eight blocks of 63 instructions, then blocks of the given sizes and a
+    jump back to the start."""
+    blocks = [Block(63, 200, END_NONE) for _ in range(8)]
+    blocks += [Block(size, 2 * size + 4, END_NONE) for size in last]
+    blocks.append(Block(end_instructions, 8, END_JUMP, ("local", 0)))
+    return blocks
+
+
+def case_parser():
+    rng = random.Random(1011)
+    code = Code(rng)
+
+    # No lookups and rec_tready high, so every hart takes exactly four cycles a slot
+    timing = Timing(cycles_per_slot=(4.0, 4.0), packet_overhead=0.0)
+    writer = LaneWriter()
+    traffic = Traffic(rng, writer, 0x60, spacing=(64, 72))
+    columns = {"data": 0}
+    traffic.hooks.append(lambda t: columns.__setitem__("data", columns["data"] + 1))
+    syncs = SyncAddresses()
+    drivers = make_drivers(range(HARTS), timing, code, {h: None for h in range(HARTS)}, syncs,
+                           {h: CODE_BASE for h in range(HARTS)})
+
+    traffic.idle(8)
+    traffic.marker()
+
+    # Dense packets for out-of-sync harts, and packets cut off by a marker
+    # column that sends the parser's start column to every ring slot
+    for turn in range(8):
+        send_unsynced(rng, traffic, drivers, traffic.line() + 200)
+        cut_segment(rng, traffic, drivers, columns, turn % 4)
+    send_unsynced(rng, traffic, drivers, traffic.line() + 200)
+    close_traffic(traffic)
+    lanes = writer.finish(length=settle_line(drivers))
+
+    # Every parser ring unit must start a two-unit map and a three-unit difference
+    starts = ring_coverage(lanes)
+    for unit in range(32):
+        wide_map = [h for u, h in starts if u == unit and h >> 11 & 0x1F in range(17, 21)]
+        wide_diff = [h for u, h in starts if u == unit and h & 0xF == FMT_ADDRESS
+                     and h >> 11 & 0x1F <= 16 and h >> 8 & 7 == 3]
+        assert wide_map and wide_diff, "ring unit %d lacks a packet shape" % unit
+    return Case("parser", lanes, map_load(code.codemap), timing=timing)
+
+
+def case_corners():
+    rng = random.Random(1010)
+    code = Code(rng)
+
+    # Recursion in two variants, so that every return shows which entry it popped
+    code.place("descent", 0, [Block(2, 6, END_CALL, ("func", "recurse")),
+                              Block(3, 8, END_JUMP, ("local", 0))])
+    code.place("recurse", 1, [Block(3, 8, END_BRANCH, ("local", 6), 0.04),
+                              Block(2, 6, END_BRANCH, ("local", 4), 0.5),
+                              Block(4, 10, END_CALL, ("func", "recurse")),
+                              Block(5, 12, END_RETURN),
+                              Block(4, 10, END_CALL, ("func", "recurse")),
+                              Block(7, 16, END_RETURN),
+                              Block(2, 4, END_RETURN)])
+
+    # Runs that reach 510, 511 and 512 instructions at a block boundary
+    chains = []
+    for number, (last, end) in enumerate((([6], 1), ([7], 1), ([6], 2), ([8, 5], 1))):
+        code.place("chain%d" % number, 2 + number, straight_chain(last, end))
+        chains.append(code.entries("chain%d" % number)[0])
+
+    # Four-block loop in bank 1 for engine 2's long walk
+    loop = [Block(1, 8, END_NONE) for _ in range(3)] + [Block(1, 8, END_JUMP, ("local", 0))]
+    code.place("loop", 6, loop, bank=1)
+    code.resolve()
+    descent = code.entries("descent")[0]
+    recurse = code.entries("recurse")[0]
+
+    timing = Timing()
+    writer = LaneWriter()
+    traffic = Traffic(rng, writer, 0x60, spacing=(64, 72))
+    syncs = SyncAddresses()
+    walkers = {h: Walker(rng, code, [descent], [recurse], address_share=0.1) for h in range(HARTS)}
+    drivers = make_drivers(range(HARTS), timing, code, walkers, syncs,
+                           {h: descent for h in range(HARTS)}, goal=(8, 40))
+
+    traffic.idle(8)
+    traffic.marker()
+
+    # Recursion on every hart at once, deeper than the stack now and then
+    send_paced(rng, traffic, drivers, traffic.line() + 900)
+
+    # Each hart 40 calls deep, then returns until its stack runs out
+    for driver in drivers:
+        sync_at(driver, traffic, descent)
+        for levels in (15, 15, 10):
+            bits = []
+            for _ in range(levels):
+                bits += [0, rng.randrange(2)]
+            driver.send(traffic, scripted_packet(code, driver.hart, bits))
+        stack_fault = push(driver, traffic, scripted_packet(code, driver.hart, [1], count=0xFFFF))
+        assert stack_fault == (0xE000 | driver.hart.number << 9 | 4,), stack_fault
+
+    # Half the harts of each engine hold 21 entries while the other half
+    # fault and lose their stacks, then return all the way
+    def drain():
+        while any(driver.track.occupancy(traffic.now())[1] > 0 for driver in drivers):
+            traffic.pad()
+
+    for holding in ((0, 2), (1, 3)):
+        holders = [d for d in drivers if d.hart.number % 4 in holding]
+        others = [d for d in drivers if d.hart.number % 4 not in holding]
+        for driver in drivers:
+            sync_at(driver, traffic, descent)
+        for driver in holders:
+            for levels in (15, 5):
+                bits = []
+                for _ in range(levels):
+                    bits += [0, rng.randrange(2)]
+                driver.send(traffic, scripted_packet(code, driver.hart, bits))
+        drain()
+        for driver in others:
+            fault = push(driver, traffic, scripted_packet(code, driver.hart, [0], count=0xFFFF))
+            assert fault == (0xE000 | driver.hart.number << 9 | 3,), fault
+        drain()
+        for driver in holders:
+            driver.send(traffic, scripted_packet(code, driver.hart, [1]))
+
+    # A map fault on every hart, one of them at map bit 31
+    for driver in drivers:
+        sync_at(driver, traffic, descent)
+        driver.send(traffic, driver.next_packet(rng))
+        if driver.hart.number % 4 == 1:
+            bits = []
+            for _ in range(15):
+                bits += [0, rng.randrange(2)]
+            fault = push(driver, traffic, scripted_packet(code, driver.hart, bits + [0], count=0xFFFF))
+        else:
+            fault = send_faulty(rng, driver, traffic, drop_map_bit, 3)
+        assert fault == (0xE000 | driver.hart.number << 9 | 3,), fault
+
+    # Straight runs that end at 510, 511 and 512 instructions
+    for driver in drivers:
+        chain = chains[driver.hart.number % 4]
+        entries = [code.codemap.lookup(address) for address in code.entries(
+            "chain%d" % (driver.hart.number % 4))]
+        ends = [sum(entry.instructions for entry in entries[:n + 1]) for n in range(len(entries))]
+        total = ends[-1]
+        sync_at(driver, traffic, chain)
+        driver.send(traffic, Packet(FMT_BRANCH, driver.hart.number, count=total))
+        for split in ends[7:-1]:
+            driver.send(traffic, Packet(FMT_BRANCH, driver.hart.number, count=split))
+            driver.send(traffic, Packet(FMT_BRANCH, driver.hart.number, count=total - split))
+
+    # Engine 2 walks past 32,768 blocks in bank 1 alone
+    while any(driver.track.occupancy(traffic.now())[1] > 0 for driver in drivers):
+        traffic.pad()
+    for driver in drivers[8:]:
+        sync_at(driver, traffic, code.entries("loop")[0])
+        driver.send(traffic, Packet(FMT_BRANCH, driver.hart.number, count=8500))
+    close_traffic(traffic)
+    lanes = writer.finish(length=traffic.line() + 64)
+
+    return Case("corners", lanes, map_load(code.codemap), timing=timing)
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 CASE_BUILDERS = [case_smoke, case_workload, case_random, case_faults, case_overflow,
-                 case_load, case_deskew_late, case_deskew_light, case_deskew_lead, case_reset]
+                 case_load, case_deskew_late, case_deskew_light, case_deskew_lead, case_reset,
+                 case_parser, case_corners]
 
 
 def main():
