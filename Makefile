@@ -1,0 +1,114 @@
+# ==============================================================================
+# Makefile : build targets of the tweed_tdec block
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(CURDIR)/build/flow
+RESULTS   := $(BUILD)/results/asap7/tweed_tdec/base
+LOGS      := $(BUILD)/logs/asap7/tweed_tdec/base
+
+# The platform overwrites DONT_USE_CELLS, so it is set here. DFFHQx4 has no
+# scan twin, and SDF and ICG cells are placed by the scan swap and the RTL only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# One OpenROAD run at a time, on a fixed thread count so that runs repeat
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(BUILD) \
+       NUM_CORES=8 \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+RTL_FILES        := $(wildcard rtl/*.sv)
+SDC_FILES        := $(wildcard constraints/*.sdc)
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS     := flow/pin_place.tcl flow/supply_connect.tcl
+
+.PHONY: synth floorplan place check clean ci cases FORCE
+.PHONY: fourstate
+.PHONY: elaboration
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/check.done
+
+# A stage's list of input hashes is rewritten only when one of its inputs
+# changes in content, so a fresh checkout with new file dates rebuilds nothing
+define hashes
+	@mkdir -p $(dir $@)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.inputs: $(SYNTH_INPUTS) flow/scan_replace.tcl FORCE
+	$(hashes)
+
+$(BUILD)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(hashes)
+
+$(BUILD)/place.inputs: $(PLACE_INPUTS) FORCE
+	$(hashes)
+
+$(BUILD)/check.inputs: $(SDC_FILES) flow/check_place.tcl flow/check_floorplan.tcl FORCE
+	$(hashes)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+# Each stage is cleared and run again when the content of one of its own inputs
+# changes, and later stages follow. The flow is told to take the earlier
+# stages' results as they are, because it would otherwise synthesize again on
+# its own whenever the RTL changes, without the scan swap.
+# The scan swap rewrites the synthesized database in place
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	mkdir -p $(BUILD)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_4_scan_replace
+	touch $@
+
+$(BUILD)/floorplan.done: $(BUILD)/synth.done $(BUILD)/floorplan.inputs
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan $(foreach file,1_synth.odb 1_synth.sdc,--assume-old=$(RESULTS)/$(file))
+	touch $@
+
+$(BUILD)/place.done: $(BUILD)/floorplan.done $(BUILD)/place.inputs
+	$(ORFS) clean_place
+	$(ORFS) place $(foreach file,2_floorplan.odb 2_floorplan.sdc,--assume-old=$(RESULTS)/$(file))
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------------------
+# Both run in the flow's environment and write their logs beside its own
+$(BUILD)/check.done: $(BUILD)/place.done $(BUILD)/check.inputs
+	$(MAKE) --no-print-directory check
+	touch $@
+
+check:
+	TDEC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func
+	TDEC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+ci:
+	tests/ci.sh
+
+cases:
+	python3 model/gen_cases.py
+
+fourstate:
+	tests/fourstate/run.sh
+
+elaboration:
+	tests/elaboration/run.sh

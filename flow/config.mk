@@ -1,0 +1,80 @@
+# ==============================================================================
+# config.mk : ORFS settings for tweed_tdec on ASAP7
+# ==============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = tweed_tdec
+export DESIGN_NICKNAME = tweed_tdec
+
+TDEC_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TDEC_ROOT := $(abspath $(TDEC_FLOW)/..)
+TDEC_RTL  ?= $(TDEC_ROOT)/rtl
+TDEC_KIT   = $(PLATFORM_DIR)
+
+# ------------------------------------------------------------------------------
+# Design files
+# ------------------------------------------------------------------------------
+export VERILOG_FILES = $(TDEC_RTL)/tdec_pkg.sv \
+                       $(sort $(filter-out %/tdec_pkg.sv,$(wildcard $(TDEC_RTL)/*.sv)))
+export SDC_FILE      = $(TDEC_ROOT)/constraints/tweed_tdec_func.sdc
+
+# SRAM macros, typical views only
+TDEC_MACROS            = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TDEC_MACROS),$(TDEC_KIT)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TDEC_MACROS),$(TDEC_KIT)/lib/NLDM/$(macro).lib)
+
+# The kit's fakeregfile has no GDS view, so the merge must accept it empty
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# The stock full and half adders are too slow for an 800 MHz core clock
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export TDEC_UTILIZATION = 54
+export TDEC_ASPECT      = 1.25
+export TDEC_WEST_STRIP  = 22
+export TDEC_MACRO_HALO  = 2
+
+export PRE_FLOORPLAN_TCL   = $(TDEC_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TDEC_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = $(TDEC_MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(TDEC_MACRO_HALO)
+export PDN_TCL             = $(TDEC_FLOW)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Pins and placement
+# ------------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(TDEC_FLOW)/pin_place.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.62
+
+# Buffers added by placement and repair join the supply nets
+export POST_DETAIL_PLACE_TCL = $(TDEC_FLOW)/supply_connect.tcl
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
