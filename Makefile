@@ -29,7 +29,7 @@ PLACE_INPUTS     := flow/pin_place.tcl flow/supply_connect.tcl
 
 .PHONY: synth floorplan place check clean ci cases FORCE
 .PHONY: fourstate
-.PHONY: elaboration
+.PHONY: elaboration picture
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
@@ -112,3 +112,10 @@ fourstate:
 
 elaboration:
 	tests/elaboration/run.sh
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+picture: $(BUILD)/check.done
+	ODB=$(RESULTS)/3_place.odb OUT=$(BUILD)/placed_boxes.txt openroad -exit -no_init flow/dump_instances.tcl
+	klayout -zz -r flow/layout_picture.py -rd boxes=$(BUILD)/placed_boxes.txt -rd out=doc/images/placed.png

@@ -9,8 +9,10 @@ synthesized or placed cell area with macros.
 
 .. table:: Runs
 
-   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
-   Run  Purpose                         Stage       WNS       TNS        Hold     Overflow  DRC    Area (um2)
-   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
-   01   Trial synthesis, four engines   synthesis   n/a       n/a        n/a      n/a       n/a    18,985
-   ===  ==============================  ==========  ========  =========  =======  ========  =====  ==========
+   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
+   Run  Purpose                         Stage      WNS     TNS  Hold    Overflow  DRC  Area (um2)
+   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
+   01   Trial synthesis, four engines   synthesis  n/a     n/a  n/a     n/a       n/a  18,985
+   02   Walk rate on the workload       RTL bench  n/a     n/a  n/a     n/a       n/a  n/a
+   03   First placement, three engines  placement  +0.043  0.0  -0.013  n/a       n/a  16,711
+   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
