@@ -19,9 +19,9 @@ arithmetic. Its ten findings are given below.
 
 .. table:: First review
 
-   ==  ==========================================  ========  ===============================================  =============================
+   ==  ==========================================  ========  ===============================================  ================================================
    #   Failing case                                Severity  Fix                                              Test or run
-   ==  ==========================================  ========  ===============================================  =============================
+   ==  ==========================================  ========  ===============================================  ================================================
    1   Four 32-bit run records a beat and a whole  serious   16-bit run records without address, eight slots  ``+test=workload``:
        beat per address record: 0.27 blocks a                a beat, address records only for targets taken   walk_cycles_per_block 1.00 or
        cycle on a three-block loop with calls                from a packet                                    less
@@ -32,7 +32,7 @@ arithmetic. Its ten findings are given below.
        or halves the output beats                            output and skid registers through buffers        port timing of ``rec_tready``
                                                              only, within 0.66 ns                             at SS and FF
    4   An idle, clock-gated engine never sees the  serious   The core reset is a term of every engine's gate  ``+test=reset_core``, and the
-       synchronous reset and keeps stale hart                enable, and the minimum reset length covers the  four-state reset simulation
+       synchronous reset and keeps stale hart                enable, and the minimum reset length covers the  four-state reset simulation (``make fourstate``)
        state                                                 synchronizer, the latch and the pipeline
    5   Deskew holds a lane at a marker without     serious   Bounded hold, sequence numbers in markers, and   ``+test=deskew``
        limit, overflows it, and then pairs                   a check of every later marker column
@@ -41,7 +41,7 @@ arithmetic. Its ten findings are given below.
        because the Gray pointer jumps while it is            Gray bus changes while sampled for use
        sampled
    7   A fifth engine cannot add a block a cycle   serious   ``ENGINES`` of 3 or 4, elaboration fails above   Elaboration with
-       on four single-port banks                             the number of banks                              ``ENGINES`` = 5 fails
+       on four single-port banks                             the number of banks                              ``ENGINES`` = 5 fails (``make elaboration``)
    8   An error record for a dropped packet        serious   The drop is marked on the last packet in the     ``+test=overflow``
        overtakes the hart's earlier records                  hart's queue, and the error record follows it
    9   ``cfg_tready`` and ``rec_tvalid`` can       less      Both are gated by the asynchronously asserted    ``+test=reset_core``
@@ -49,7 +49,7 @@ arithmetic. Its ten findings are given below.
        reset
    10  A code-map load can starve one hart for     less      A write loses to a hart that lost its previous   ``+test=load``
        all 256 of its slots                                  slot
-   ==  ==========================================  ========  ===============================================  =============================
+   ==  ==========================================  ========  ===============================================  ================================================
 
 1.2 Second review
 -----------------
@@ -60,22 +60,22 @@ specification.
 
 .. table:: Second review
 
-   =  ==========================================  ========  ===============================================  ====================
-   #  Failing case                                Severity  Fix                                              Test or run
-   =  ==========================================  ========  ===============================================  ====================
-   1  Five-slot address records at 1.25 packets   serious   An address record carries the packet's own       ``+test=workload``,
-      a cycle need ten slots a beat                         differential address, one to three slots, so a   ``+test=random``
-                                                            96-bit packet sends at most four
-   2  With light traffic a held lane stays under  serious   Markers carry a sequence number, and lanes       ``+test=deskew``
-      the release level, and the deskew aligns              align only on equal numbers
+   =  ============================================  ========  ===============================================  ====================
+      # Failing case                                Severity  Fix                                              Test or run
+   =  ============================================  ========  ===============================================  ====================
+      1 Five-slot address records at 1.25 packets   serious   An address record carries the packet's own       ``+test=workload``,
+      a cycle need ten slots a beat                           differential address, one to three slots, so a   ``+test=random``
+                                                              96-bit packet sends at most four
+      2 With light traffic a held lane stays under  serious   Markers carry a sequence number, and lanes       ``+test=deskew``
+      the release level, and the deskew aligns                align only on equal numbers
       different marker columns
-   3  After alignment loss, harts walk later      serious   Every alignment loss or framing error puts a     ``+test=deskew``,
-      packets from stale addresses                          loss mark on every hart, which then waits for a  ``+test=reset_lane``
-                                                            sync packet
-   4  Two engines spinning in one bank starve a   serious   A write that has waited 16 cycles wins its       ``+test=load``
-      waiting code-map write for ever                       bank
-   5  The parser has no packet boundary after a   serious   Packets never span a marker column, and the      ``+test=deskew``,
-      marker                                                first packet after one starts at bit 0           ``+test=faults``
-   6  The last blocks before a hart stops are     serious   Every packet end closes the run, with end type   ``+test=random``
-      never reported                                        0 when no transfer is taken
-   =  ==========================================  ========  ===============================================  ====================
+      3 After alignment loss, harts walk later      serious   Every alignment loss or framing error puts a     ``+test=deskew``,
+      packets from stale addresses                            loss mark on every hart, which then waits for a  ``+test=reset_lane``
+                                                              sync packet
+      4 Two engines spinning in one bank starve a   serious   A write that has waited 16 cycles wins its       ``+test=load``
+      waiting code-map write for ever                         bank
+      5 The parser has no packet boundary after a   serious   Packets never span a marker column, and the      ``+test=deskew``,
+      marker                                                  first packet after one starts at bit 0           ``+test=faults``
+      6 The last blocks before a hart stops are     serious   Every packet end closes the run, with end type   ``+test=random``
+      never reported                                          0 when no transfer is taken
+   =  ============================================  ========  ===============================================  ====================

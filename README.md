@@ -27,8 +27,8 @@ each row; run records are in runs/.
 | Parser cycles per 128-bit word | at most 1.6 | 1.000 | `+test=workload`, signoff bench, commit d7d7ad2 |
 | Walk cycles per block, slowest engine | at most 1.0 | 1.000 | `+test=workload`, signoff bench, commit d7d7ad2 (run 02) |
 | Testbench runs | all pass | 12 of 12 | signoff bench, commit d7d7ad2 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | signoff mutants, commit d7d7ad2 |
-| Line / branch coverage | 90% / 90% | 98.9% / 97.9% | signoff coverage, commit c74a2c3 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | signoff mutants, commit 4948ba4 |
+| Line / branch coverage | 90% / 90% | 99.1% / 98.0% | signoff coverage, commit 4948ba4 |
 | core_clk setup at SS, 1.25 ns | WNS at least 0 | +43 ps before the tree (ideal clocks) | run 03, commit 4948ba4 |
 | Hold at FF | WNS at least 0 | -13 ps before the tree, not repaired | run 03 |
 | SLVT share | at most 35% | 7.7% | run 03 |
