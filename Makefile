@@ -27,7 +27,7 @@ SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/pin_place.tcl flow/supply_connect.tcl
 
-.PHONY: synth floorplan place check clean ci cases FORCE
+.PHONY: synth floorplan place check clean ci cases signoff FORCE
 .PHONY: fourstate
 .PHONY: elaboration picture
 
@@ -97,6 +97,17 @@ check:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, GDS and their reports
+# ------------------------------------------------------------------------------
+include flow/backend.mk
+
+# The whole sign-off: every check of the signoff command, then the project's
+# own reports on the final layout
+signoff: $(BUILD)/final.done
+	signoff run signoff/tweed_tdec.toml
+	$(MAKE) --no-print-directory backend-reports
 
 # ------------------------------------------------------------------------------
 # Tests

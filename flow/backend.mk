@@ -1,0 +1,113 @@
+# ==============================================================================
+# backend.mk : clock tree, routing, final stage and backend reports
+# ==============================================================================
+
+# The root Makefile defines ORFS, BUILD, RESULTS, LOGS, SDC_FILES, FORCE and
+# hashes before including this file, and the stages below continue its place
+# stage in the same WORK_HOME.
+BACKEND_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FUNC_SDC     := $(CURDIR)/constraints/tweed_tdec_func.sdc
+
+.PHONY: cts grt route final reports
+
+cts: $(BUILD)/cts.done
+grt: $(BUILD)/grt.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
+reports: $(BUILD)/reports.done
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
+                TDEC_CLOCK_SDC=$(FUNC_SDC) \
+                TDEC_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+                TDEC_CLOCK_GATE=ICGx4_ASAP7_75t_L \
+                TDEC_CLUSTER_SIZE=20 \
+                TDEC_CLUSTER_DIAMETER=40 \
+                TDEC_SCAN_FANOUT=24 \
+                TDEC_SETUP_MARGIN=20 \
+                TDEC_HOLD_MARGIN=10 \
+                TDEC_HOLD_CELLS='HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R'
+
+$(BUILD)/cts.inputs: $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/clock_tree_util.tcl $(SDC_FILES) FORCE
+	$(hashes)
+
+$(BUILD)/cts.done: $(BUILD)/place.done $(BUILD)/cts.inputs
+	$(ORFS) clean_cts
+	$(CTS_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Signals stay on M2 to M7 (M1 holds only the cell pins) and the clock on M4
+# to M7, where its resistance is near the tree's estimate.
+ROUTE_SETTINGS := FASTROUTE_TCL=$(BACKEND_FLOW)/global_route.tcl \
+                  MIN_CLK_ROUTING_LAYER=M4 \
+                  SETUP_SLACK_MARGIN=10 \
+                  HOLD_SLACK_MARGIN=15
+
+$(BUILD)/grt.inputs: $(BACKEND_FLOW)/global_route.tcl FORCE
+	$(hashes)
+
+$(BUILD)/grt.done: $(BUILD)/cts.done $(BUILD)/grt.inputs
+	$(ORFS) clean_route
+	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+	touch $@
+
+$(BUILD)/route.done: $(BUILD)/grt.done
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Final stage and GDS
+# ------------------------------------------------------------------------------
+# M8 and M9 carry no resistance in the platform, which stops the final
+# report's drop analysis, so they get the extraction rules' figures first.
+# The merge reads GDS_ALLOW_EMPTY as one regular expression, so the SRAMs,
+# which have no GDS view, are named by a single pattern here.
+FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(BACKEND_FLOW)/final_layer_rc.tcl \
+                  GDS_ALLOW_EMPTY='fake.*'
+
+$(BUILD)/final.inputs: $(BACKEND_FLOW)/final_layer_rc.tcl FORCE
+	$(hashes)
+
+$(BUILD)/final.done: $(BUILD)/route.done $(BUILD)/final.inputs
+	$(ORFS) clean_finish
+	$(ORFS) $(FINAL_SETTINGS) do-finish
+	$(ORFS) $(FINAL_SETTINGS) do-gds
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Clock, Gray bus and Vt reports
+# ------------------------------------------------------------------------------
+# Each report reads the final database with one corner loaded at a time
+REPORT_DB   ?= 6_final.odb
+REPORT_SPEF ?= $(RESULTS)/6_final.spef
+REPORT_ENV   = TDEC_FLOW_DIR=$(BACKEND_FLOW) TDEC_DB=$(REPORT_DB) \
+               TDEC_SPEF=$(REPORT_SPEF) TDEC_SDC=$(FUNC_SDC)
+
+$(BUILD)/reports.inputs: $(BACKEND_FLOW)/report_clocks.tcl $(BACKEND_FLOW)/report_gray.tcl \
+                         $(BACKEND_FLOW)/report_vt.tcl $(BACKEND_FLOW)/report_util.tcl FORCE
+	$(hashes)
+
+$(BUILD)/reports.done: $(BUILD)/final.done $(BUILD)/reports.inputs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) backend-reports
+	touch $@
+
+# Every report runs, and the target fails afterwards if any of them failed
+.PHONY: backend-reports
+backend-reports:
+	failed=0; \
+	for corner in slow fast; do \
+	  for report in clocks gray; do \
+	    $(REPORT_ENV) TDEC_CORNER=$$corner $(ORFS) run \
+	      RUN_SCRIPT=$(BACKEND_FLOW)/report_$$report.tcl \
+	      RUN_LOG_NAME_STEM=report_$${report}_$$corner || failed=1; \
+	  done; \
+	done; \
+	$(REPORT_ENV) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/report_vt.tcl \
+	  RUN_LOG_NAME_STEM=report_vt || failed=1; \
+	exit $$failed

@@ -1,0 +1,215 @@
+# ==============================================================================
+# cts.tcl : clock trees, post-tree repair and legalization
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(TDEC_FLOW_DIR)/clock_tree_util.tcl
+
+set block [ord::get_db_block]
+set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The tree is estimated on M5, which has 19 ohm/um against the platform's
+# clock figure of 51
+set_wire_rc -clock -layer M5
+
+set clock_buffer $::env(TDEC_CLOCK_BUFFER)
+set clock_sdc $::env(TDEC_CLOCK_SDC)
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+# Both modes hold scan_en constant, so placement's repair left its 13,500
+# loads on one net from the pin, which global routing cannot clear. Case
+# analysis is lifted for one pass of repair_design, which buffers it, and the
+# constraints are read again after the tree.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $::env(TDEC_SCAN_FANOUT) [get_ports scan_en]
+repair_design
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own and clock them
+# apart from their registers. Their clock pins are therefore taken off the
+# clock nets here and hung on a leaf of the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $macro_clock_pins] macro clock pins set aside"
+if {[llength $macro_clock_pins] != 15} {
+  error "expected 15 macro clock pins (11 on core_clk, one wclk for each lane), found [llength $macro_clock_pins]"
+}
+
+# ------------------------------------------------------------------------------
+# Engine clock gates
+# ------------------------------------------------------------------------------
+# Each engine's gate is moved to the centre of the registers it drives, so
+# that its subtree starts where its sinks are. The RTL's ICGx1 in RVT is too
+# slow at the head of a 3,300-sink subtree and is swapped for a stronger LVT
+# gate of the same function.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 3} {
+  error "expected 3 engine clock gates, found [llength $gates]"
+}
+set gate_master [[ord::get_db] findMaster $::env(TDEC_CLOCK_GATE)]
+foreach inst $gates {
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [load_centre $gated] x y count
+  place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+  puts [format "Clock tree: %s at %.1f %.1f for %d sinks" [$inst getName] $x $y $count]
+}
+
+# ------------------------------------------------------------------------------
+# Core clock trunk
+# ------------------------------------------------------------------------------
+# core_clk enters in the middle of the north edge. A trunk runs from the pin
+# to one buffer at the die centre, in the channel between the code-map
+# banks, which drives the three engine gates and one more buffer at the
+# centre of the ungated registers. That buffer stands in the ungated branch
+# where the gate stands in each engine's branch, so the four subtrees start
+# at about the same latency.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $microns}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $microns}]
+
+set tree_net [add_repeater core_clk_trunk $clock_buffer core_clk core_clk_tree \
+  $centre_x $centre_y]
+
+set registers_net [odb::dbNet_create $block core_clk_registers]
+$registers_net setSigType CLOCK
+foreach load [input_loads $tree_net] {
+  if {[string match ICG* [[[$load getInst] getMaster] getName]]} continue
+  $load disconnect
+  $load connect $registers_net
+}
+lassign [load_centre $registers_net] x y count
+set registers_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] core_clk_registers_root]
+$registers_buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+$registers_buffer setPlacementStatus PLACED
+foreach iterm [$registers_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $tree_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $registers_net
+  }
+}
+puts [format "Clock tree: core_clk_registers_root at %.1f %.1f for %d sinks" $x $y $count]
+
+# SRAM pins taken off core_clk belong to the ungated registers
+set relabelled {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  if {[$net getName] eq "core_clk"} {
+    set net $registers_net
+  }
+  lappend relabelled [list $iterm $net]
+}
+set macro_clock_pins $relabelled
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+repair_clock_inverters
+
+# Left to find the roots itself, the tree builder puts the gates on a macro
+# tree of its own and delays the ungated registers to match, so each subtree
+# is named and their balance rests on the gate and the register buffer
+# above. It cannot find the gated nets by their escaped names, so they are
+# renamed after their engine first.
+set subtrees [list core_clk_registers]
+foreach inst $gates {
+  regexp {g_engine\\?\[(\d+)} [$inst getName] -> engine
+  set gated [[$inst findITerm GCLK] getNet]
+  $gated rename core_clk_engine$engine
+  lappend subtrees [$gated getName]
+}
+foreach lane {0 1 2 3} {
+  lappend subtrees rx_clk$lane
+}
+
+clock_tree_synthesis \
+  -clk_nets $subtrees \
+  -root_buf $clock_buffer \
+  -buf_list $clock_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(TDEC_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TDEC_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+# Each pin joins the nearest leaf net under the net it came from, so a return
+# stack stays behind its engine's gate and a wclk pin on its own lane clock.
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  set leaf [nearest_leaf $net $iterm]
+  $iterm connect $leaf
+  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on leaf net [$leaf getName]"
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_cts
+
+# ------------------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, which only
+# exists now, so the committed constraints are read again.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $clock_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Timing after the tree, before repair"
+report_timing_summary
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+repair_timing -setup -setup_margin $::env(TDEC_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Hold buffers are counted from the instances the repair adds
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $::env(TDEC_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(TDEC_HOLD_MARGIN) \
+  -setup_margin $::env(TDEC_SETUP_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(TDEC_HOLD_CELLS)]
+puts "Clock tree: [expr {[llength [$block getInsts]] - $before}] hold buffers added"
+
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error "placement after the tree repair is not legal: $message"
+}
+global_connect
+estimate_parasitics -placement
+
+puts "Timing after repair"
+report_timing_summary
+report_clock_skew
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -1,0 +1,98 @@
+# ==============================================================================
+# report_clocks.tcl : insertion delay and skew of each clock
+# ==============================================================================
+
+source $::env(TDEC_FLOW_DIR)/report_util.tcl
+set corner [open_corner_session]
+
+set insertion_limit [setting TDEC_INSERTION_LIMIT 350]
+set skew_limit [setting TDEC_SKEW_LIMIT 80]
+set expected_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+# Register clock pins and SRAM clock pins. The engine clock gates are part of
+# the tree, not sinks, and the timer does not list them as registers.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] [list $pin register]
+}
+set macro_pins [macro_clock_pins]
+if {[llength $macro_pins] != 15} {
+  failure "found [llength $macro_pins] SRAM clock pins, expected 15"
+}
+foreach pin $macro_pins {
+  dict set sinks [get_full_name $pin] [list $pin macro]
+}
+
+# ------------------------------------------------------------------------------
+# Latency of each sink
+# ------------------------------------------------------------------------------
+# Latency is the arrival of the rising edge at the sink, counted from the
+# clock port, late and early. Skew is the spread of either over the domain.
+set figures {}
+dict for {name entry} $sinks {
+  lassign $entry pin kind
+  set clocks [clock_names $pin]
+  if {[llength $clocks] != 1} {
+    failure "$name is reached by [llength $clocks] clocks ([join $clocks {, }])"
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![finite $late] || ![finite $early]} {
+    failure "$name has no arrival"
+    continue
+  }
+  dict lappend figures [lindex $clocks 0] [list $name $kind $late $early]
+}
+
+# ------------------------------------------------------------------------------
+# Figures by clock
+# ------------------------------------------------------------------------------
+puts ""
+puts [format "%-9s %-6s %6s %6s %10s %10s %8s %8s" \
+  Clock Corner Sinks Macros "Insertion" "Earliest" "Skew" "Limits"]
+foreach clock $expected_clocks {
+  if {![dict exists $figures $clock]} {
+    failure "$clock reaches no sink"
+    continue
+  }
+  set rows [dict get $figures $clock]
+  set macros [llength [lsearch -all -index 1 $rows macro]]
+  set by_late [lsort -real -index 2 $rows]
+  set by_early [lsort -real -index 3 $rows]
+  set latest [lindex $by_late end]
+  set earliest [lindex $by_early 0]
+  set insertion [lindex $latest 2]
+  set late_skew [expr {$insertion - [lindex $by_late 0 2]}]
+  set early_skew [expr {[lindex $by_early end 3] - [lindex $earliest 3]}]
+  set skew [expr {max($late_skew, $early_skew)}]
+
+  puts [format "%-9s %-6s %6d %6d %7.1f ps %7.1f ps %5.1f ps %3d/%d" \
+    $clock $corner [llength $rows] $macros $insertion [lindex $earliest 3] $skew \
+    $insertion_limit $skew_limit]
+  puts "          latest   [lindex $latest 0] ([lindex $latest 1])"
+  puts "          earliest [lindex $earliest 0] ([lindex $earliest 1])"
+
+  if {$clock eq "core_clk" && $macros != 11} {
+    failure "core_clk reaches $macros SRAM clock pins, expected 11"
+  }
+  if {$clock ne "core_clk" && $macros != 1} {
+    failure "$clock reaches $macros lane buffer write clocks, expected 1"
+  }
+  if {$insertion > $insertion_limit} {
+    failure [format "%s insertion delay %.1f ps at %s is over %s ps" $clock $insertion $corner $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    failure [format "%s skew %.1f ps at %s is over %s ps" $clock $skew $corner $skew_limit]
+  }
+}
+foreach clock [dict keys $figures] {
+  if {$clock ni $expected_clocks} {
+    failure "unexpected clock $clock at the sinks"
+  }
+}
+
+finish_report "report_clocks ($corner)"
