@@ -9,10 +9,11 @@ synthesized or placed cell area with macros.
 
 .. table:: Runs
 
-   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
-   Run  Purpose                         Stage      WNS     TNS  Hold    Overflow  DRC  Area (um2)
-   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
-   01   Trial synthesis, four engines   synthesis  n/a     n/a  n/a     n/a       n/a  18,985
-   02   Walk rate on the workload       RTL bench  n/a     n/a  n/a     n/a       n/a  n/a
-   03   First placement, three engines  placement  +0.043  0.0  -0.013  n/a       n/a  16,711
-   ===  ==============================  =========  ======  ===  ======  ========  ===  ==========
+   ===  ==============================  =========  ======  ======  ======  ========  ===  ==========
+   Run  Purpose                         Stage      WNS     TNS     Hold    Overflow  DRC  Area (um2)
+   ===  ==============================  =========  ======  ======  ======  ========  ===  ==========
+   01   Trial synthesis, four engines   synthesis  n/a     n/a     n/a     n/a       n/a  18,985
+   02   Walk rate on the workload       RTL bench  n/a     n/a     n/a     n/a       n/a  n/a
+   03   First placement, three engines  placement  +0.043  0.0     -0.013  n/a       n/a  16,711
+   04   First clock tree and routing    GDS        -0.077  -0.177  -0.003  0         1    n/a
+   ===  ==============================  =========  ======  ======  ======  ========  ===  ==========

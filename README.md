@@ -16,10 +16,10 @@ clock, with 11 SRAM macros.
 ## Status
 
 The design is **not signed off**. The RTL, reference model, testbench,
-constraints and flow are in place through detailed placement at the full size
-and the real clock. Scan chains, clock trees, routing, the GDS and the full
-sign-off run have not been made yet, so every layout, timing-after-tree, power
-and deck target below is open. Figures come from the runs and commits named in
+constraints and flow are in place at the full size and the real clock, and a
+first run has reached a routed GDS (run 04). Scan chains are not stitched, the
+core_clk tree and routed timing miss their limits, and the full sign-off run
+has not been made, so power, IR drop, DRC and LVS are not known yet. Figures come from the runs and commits named in
 each row; run records are in runs/.
 
 | Target | Limit | Measured | Source |
@@ -29,15 +29,17 @@ each row; run records are in runs/.
 | Testbench runs | all pass | 12 of 12 | signoff bench, commit d7d7ad2 |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 100% | signoff mutants, commit 4948ba4 |
 | Line / branch coverage | 90% / 90% | 99.1% / 98.0% | signoff coverage, commit 4948ba4 |
-| core_clk setup at SS, 1.25 ns | WNS at least 0 | +43 ps before the tree (ideal clocks) | run 03, commit 4948ba4 |
-| Hold at FF | WNS at least 0 | -13 ps before the tree, not repaired | run 03 |
+| core_clk setup at SS, 1.25 ns | WNS at least 0 | +43 ps placed (ideal clocks); -77 ps routed | runs 03 and 04 |
+| Hold at FF | WNS at least 0 | -2.5 ps routed | run 04 |
 | SLVT share | at most 35% | 7.7% | run 03 |
 | Outline, starting utilization | 1.25:1 at 54% | 200.448 x 160.380 um, 53.85% | run 03 |
 | Cells | about 50,000 planned | 86,025 after synthesis | run 03; three engines chosen by run 01 |
-| Insertion delay, skew | 350 ps, 80 ps | not measured (no tree yet) | open |
-| Gray bus delay, spread | 1.0 ns, 200 ps | bounded in the SDC, not measured on a layout | open |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | 378 ps, 86 ps (239 ps, 74 ps at FF) | run 04, flow/report_clocks.tcl |
+| rx_clk insertion, skew | 350 ps, 80 ps | at most 118 ps, 34 ps | run 04 |
+| Gray bus delay, spread at SS | 1.0 ns, 200 ps | at most 109 ps, 30 ps | run 04, flow/report_gray.tcl |
+| Global-route overflow, router markers | 0, 0 | 0, 1 | run 04 |
 | Static IR drop | 3% per rail | not run | open |
-| DRC, LVS, antennas, routing | clean | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
 
 What is closed: specification and interface documents, the plan review table,
 the reference model with twelve generated cases, the RTL of every unit, the
@@ -45,9 +47,10 @@ testbench with twelve runs, the four-state reset simulation, the elaboration
 check of the engine count, constraints for both modes, and the flow through
 placement with its floorplan and placement checks and the early sign-off.
 
-What is open: scan stitching and the scan-shift simulation, the clock trees and
-their report, routing and the GDS, the Gray-bus report on a layout, power and
-IR drop, the full `signoff run`, and the hand-off views. The design has 86,025
+What is open: scan stitching and the scan-shift simulation, the core_clk tree
+(28 ps over its insertion cap, 6 ps over its skew limit), routed setup and hold,
+the one router marker, power and IR drop, the full `signoff run` (`make
+signoff`), the ECO stage and the hand-off views. The design has 86,025
 cells against the plan's 50,000 even with three engines (runs 01 and 03), so
 the block is larger and its clock tree longer than the plan assumed.
 
@@ -78,6 +81,8 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | --- | --- |
 | `make ci` | The test command: model self-checks and case freshness, the elaboration and four-state checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database. It ends with a line `N passed, N failed` and takes about 45 minutes from a clean checkout, most of it synthesis and placement. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
+| `make cts`, `make route`, `make final`, `make reports` | Clock tree, routing, GDS, and the clock, Gray-bus and Vt reports |
+| `make signoff` | The whole chain to GDS, `signoff run signoff/tweed_tdec.toml`, and the reports |
 | `make cases` | Regenerates tests/cases/ from the reference model |
 | `make fourstate`, `make elaboration` | The four-state reset simulation (Icarus) and the engine-count elaboration check |
 | `make picture` | The placed-layout picture in doc/images/ |
