@@ -44,11 +44,25 @@ Gray bus is inside its bounds at SS, the worst at 109.4 ps of delay and
 routing took 35 minutes and converged from 37,402 markers to one. Global
 routing used at most 43.6% of any layer.
 
+Of the setup miss, only four core_clk register endpoints fail, by 0.9 to
+16.7 ps (engine 0's next-address register and the parser's unit select). The
+rest is on ``core_rst_n`` to ``cfg_tready`` (-71.5 ps) and to ``rec_tvalid``
+(-60.0 ps): the reset port's budget counts from the mean clock arrival, so
+about 320 ps of clock latency lands inside the 1.0 ns bound, and repair cannot
+mend it. The constraint on that path needs another look. Hold fails at FF by
+2.5 ps on engine 0's response register. The flow's own IR-drop analysis,
+with its default feed points, read 32.6 mV on VDD and 34.2 mV on VSS (about
+5% of 0.63 V against the 3% limit); sign-off's analysis with the real feed
+points was not run. The ``scan_en`` net left placement unbuffered with 13,542
+loads, because case analysis hides it from repair; the tree script buffers it
+now (688 buffers), and this belongs in the placement stage.
+
 The core_clk tree is 28 ps over its insertion cap and 6 ps over its skew
 limit. The die is 200 x 160 um for 86,000 cells against the plan's 178 x 143
 um for 50,000, so the farthest sinks are farther from the mid-north pin than
-the plan assumed. Setup misses by 77 ps, mostly on the paths that were already
-the worst at placement. The one router marker, the setup and hold misses and
+the plan assumed. Engine 0's subtree is the widest (129 um of average sink
+wire against 65 um for engine 2). The one router marker (an end-of-line
+keep-out on M4 at lane 0's buffer pins), the setup and hold misses and
 the tree are the next work, with the ECO stage for the last violations. The
 full signoff run was not made on this layout, so DRC, LVS, IR drop, power
 and the sign-off timing are not known yet.

@@ -9,9 +9,9 @@ AXI4-Stream. Register accesses and code-map loads arrive in band on a 64-bit
 AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 at an 800 MHz core
 clock, with 11 SRAM macros.
 
-![Placed layout: macros in dark grey, registers coloured by unit (lanes blue, parser green, engines red, orange and purple, formatter olive), gates grey](doc/images/placed.png)
+![Routed layout of run 04: SRAM macros with their pins facing the logic, lane buffers in a column on the west edge, code-map banks back to back at the centre](doc/images/routed.png)
 
-*Placed design of run 03 (commit 4948ba4), made by `make picture`.*
+*Routed layout of run 04, from the flow's final report (`make final`), scaled to 600 pixels and 64 colours with ImageMagick. The placed units, one colour each, are in doc/images/placed.png (`make picture`).*
 
 ## Status
 
