@@ -4,8 +4,10 @@ Run 04: First Clock Tree and Routing
 
 The placed database of run 03 (commit 4948ba4) was taken through the clock
 tree, global and detailed routing, fill and the final stage to a GDS, with the
-backend scripts committed in cd2ad98. Each stage ran on eight threads. It was
-judged at each stage before the next was started.
+backend scripts committed in cd2ad98. Those scripts were tidied after the run
+(the placement padding moved to the top of the tree script, comments, an unused
+procedure removed), so the next ``make cts`` builds the tree again. Each stage
+ran on eight threads and was judged before the next was started.
 
 The first tree, with the stock cluster settings, reached 471 ps of insertion on
 core_clk at SS with 65 ps of skew, and setup was -206 ps after it. The SRAM
