@@ -40,6 +40,63 @@ set sdc [expr {[info exists ::env(TDEC_SDC)] ? $::env(TDEC_SDC) : "constraints/t
 foreach line [complaints {read_sdc $sdc}] {
   finding "sdc: $line"
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates held open
+# ------------------------------------------------------------------------------
+# The ASAP7 ICG cells carry a conditional CLK to GCLK arc, true when ENA or SE
+# is 1, that has a falling edge only. Once case analysis makes that condition
+# 1, OpenSTA disables the default arc in its favour, so no rising edge leaves
+# the gate and the registers behind it launch nothing. A port held at 1 that
+# reaches a clock gate (test_mode in shift mode) is therefore held on every
+# other load instead, and the gate pins are left free as in func mode. The
+# timer then passes both edges, as the open gate does.
+
+# Pins that a net reaches through buffers and inverters, with their values
+proc port_loads {net value} {
+  set loads {}
+  if {$net eq ""} {
+    return $loads
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend loads {*}[port_loads $next $value]
+    } elseif {[string match INV* $master]} {
+      lappend loads {*}[port_loads $next [expr {!$value}]]
+    } else {
+      lappend loads [list [get_full_name $load] $value]
+    }
+  }
+  return $loads
+}
+
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ni {0 1}} continue
+  set name [get_full_name $port]
+  set loads [port_loads [get_nets [[[$block findBTerm $name] getNet] getName]] $value]
+  set gate_pins {}
+  foreach load $loads {
+    lassign $load pin level
+    if {$level == 1 && [string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+      lappend gate_pins $pin
+    }
+  }
+  if {![llength $gate_pins]} continue
+
+  unset_case_analysis $port
+  foreach load $loads {
+    lassign $load pin level
+    if {$pin ni $gate_pins} {
+      set_case_analysis $level [get_pins $pin]
+    }
+  }
+  puts "NOTE: $name held at $value on [expr {[llength $loads] - [llength $gate_pins]}] loads, free at clock-gate pins [join $gate_pins {, }]"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -54,60 +111,7 @@ proc report_of {script} {
   return [string trim $text]
 }
 
-# Whether the register or macro of a pin is clocked straight from a clock gate
-proc behind_clock_gate {pin_name} {
-  set register [get_cells -of_objects [get_pins $pin_name]]
-  foreach input [get_pins -of_objects $register -filter "direction == input"] {
-    set net [get_nets -quiet -of_objects $input]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# Whether the data at a pin or port is launched by a scan flop behind a clock
-# gate, through buffers and inverters only, as on a chain that leaves an
-# engine for an ungated flop or a scan_out port
-proc launched_behind_gate {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } else {
-    set port [[ord::get_db_block] findBTerm $name]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      return 0
-    }
-    set net [get_nets -quiet [[$port getNet] getName]]
-  }
-  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return 0
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match SDFH* $master]} {
-      return [behind_clock_gate [get_full_name $driver]]
-    }
-    if {![regexp {^(BUF|HB|INV)} $master]} {
-      return 0
-    }
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  return 0
-}
-
-# check_setup prints nothing when every endpoint is constrained and clocked.
-# In shift mode the clock gates are held open by SE, and OpenSTA passes no
-# edge through such a gate, so the gated registers show as unconstrained or
-# unclocked here, and so do the scan inputs and scan_out ports that such a
-# register drives. Those pins are counted and reported, not failed, because
-# sign-off times them.
-set gated_pins 0
+# check_setup prints nothing when every endpoint is constrained and clocked
 set section ""
 foreach line [split [report_of {check_setup -verbose}] "\n"] {
   if {[string trim $line] eq ""} {
@@ -115,19 +119,10 @@ foreach line [split [report_of {check_setup -verbose}] "\n"] {
   }
   if {![string match " *" $line]} {
     set section $line
-    set excused [expr {$mode eq "shift" && [regexp {unconstrained endpoint|with no clock} $line]}]
-    if {!$excused} {
-      finding "check_setup: $line"
-    }
-  } elseif {$excused && ([launched_behind_gate [string trim $line]]
-                          || ([get_pins -quiet [string trim $line]] ne "" && [behind_clock_gate [string trim $line]]))} {
-    incr gated_pins
+    finding "check_setup: $line"
   } else {
     finding "check_setup: $section [string trim $line]"
   }
-}
-if {$gated_pins} {
-  puts "NOTE: $gated_pins pins of registers behind clock gates held open are not timed by OpenSTA in $mode mode"
 }
 
 # Unconstrained paths form a group of their own
