@@ -16,15 +16,23 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # ------------------------------------------------------------------------------
-# Shift-mode hold
+# Shift-mode hold at the lanes
 # ------------------------------------------------------------------------------
-# In shift mode the tester drives every input at 0 ns after the clock, where
-# the lanes have 80 ps in func, and the reset ports are ordinary inputs whose
-# release is timed. The flow repairs hold in one mode only, so it takes the
-# shift mode's minimum and times the reset release too.
+# In shift mode the tester drives the lane inputs at 0 ns after the clock,
+# where func allows 80 ps. The flow repairs hold in one mode only, so it
+# takes the shift mode's minimum.
 foreach lane {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 [get_ports "lane${lane}_* rx_rst_n$lane"]
-  unset_path_exceptions -hold -from [get_ports rx_rst_n$lane]
+  set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 [get_ports "lane${lane}_*"]
 }
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-unset_path_exceptions -hold -from [get_ports core_rst_n]
+
+# The reset ports keep the functional constraints for setup. A second input
+# delay on a reset port that counts from the registers' clock arrival, as
+# the shift mode's does, would replace the one from the clock source for
+# setup as well, because the timer keeps one reference for each clock edge,
+# and would add the tree's latency to the reset's 1.0 ns bound. The shift
+# mode's hold on the reset release is stood for by a minimum delay from the
+# port instead: 40 ps, half the skew limit, between the mean arrival that the
+# shift mode counts from and the latest register of the domain, and the
+# 10 ps hold uncertainty. The endpoint's own hold or removal time adds to it.
+unset_path_exceptions -hold -from [get_ports {core_rst_n rx_rst_n*}]
+set_min_delay 50 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n*}]

@@ -21,6 +21,12 @@ reports: $(BUILD)/reports.done
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# Hold is repaired to one margin at the tree and at global route, so that
+# global route mends only what its wires moved. The 15 ps are kept for the
+# estimates' error against extraction, and run 07 left +4.4 ps of hold at
+# sign-off with them.
+# Scan hops under one leaf buffer keep 0 to 15 ps of hold before repair, so
+# most hold buffers of the tree step come from this margin.
 CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_CLOCK_SDC=$(FLOW_SDC) \
                 TDEC_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL \
@@ -32,16 +38,20 @@ CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_LEAF_SIZES='BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
                 TDEC_CLUSTER_SIZE=20 \
                 TDEC_CLUSTER_DIAMETER=40 \
+                TDEC_SCAN_SEGMENT=40 \
                 TDEC_SETUP_MARGIN=20 \
                 TDEC_HOLD_MARGIN=15 \
                 TDEC_HOLD_CELLS='HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R'
 
-$(BUILD)/cts.inputs: $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/clock_tree_util.tcl $(SDC_FILES) FORCE
+$(BUILD)/cts.inputs: $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/scan_reorder.tcl $(BACKEND_FLOW)/scan_util.tcl \
+                     $(BACKEND_FLOW)/cts_repair.tcl $(BACKEND_FLOW)/clock_tree_util.tcl $(SDC_FILES) FORCE
 	$(call hashes_with,$(CTS_SETTINGS))
 
 $(BUILD)/cts.done: $(BUILD)/place.done $(BUILD)/cts.inputs
 	$(ORFS) clean_cts
 	$(CTS_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(CTS_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/scan_reorder.tcl RUN_LOG_NAME_STEM=4_1_scan_reorder
+	$(CTS_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/cts_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair
 	$(ORFS) do-4_cts
 	touch $@
 

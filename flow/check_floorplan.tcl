@@ -191,6 +191,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Bus bits in order along their edge, and no two pins of one edge closer
+# than TDEC_PIN_TRACKS routing tracks. The scan ports follow their chains'
+# strips instead of their bit order.
+set buses {}
+set edges {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+  lassign [pin_place $bterm] edge x y layer
+  set position [expr {$edge in {west east} ? $y : $x}]
+  dict lappend edges $edge $position
+  if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit] && ![string match scan_* $bus]} {
+    dict lappend buses $bus [list $bit $position]
+  }
+}
+dict for {bus bits} $buses {
+  set previous ""
+  foreach entry [lsort -integer -index 0 $bits] {
+    lassign $entry bit position
+    if {$previous ne "" && $position <= $previous} {
+      finding "$bus\[$bit\] is not beyond bit [expr {$bit - 1}] along its edge"
+      break
+    }
+    set previous $position
+  }
+}
+set m4 [[[ord::get_db] getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] origin count track
+dict for {edge positions} $edges {
+  set positions [lsort -integer $positions]
+  for {set index 1} {$index < [llength $positions]} {incr index} {
+    set gap [expr {[lindex $positions $index] - [lindex $positions $index-1]}]
+    if {$gap < $::env(TDEC_PIN_TRACKS) * $track} {
+      finding "two pins on the $edge edge stand [microns $gap] um apart, under $::env(TDEC_PIN_TRACKS) tracks"
+      break
+    }
+  }
+}
+
 # Lane 0 southernmost, then in order
 set previous -1
 foreach lane [lsort -integer [dict keys $lane_buffers]] {

@@ -69,6 +69,7 @@ export PDN_TCL             = $(TDEC_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(TDEC_FLOW)/pin_place.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
+export TDEC_PIN_TRACKS      = 2
 export PLACE_DENSITY        = 0.62
 
 # Scan chains are stitched by location after global placement

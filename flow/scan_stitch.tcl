@@ -7,99 +7,8 @@
 set block [ord::get_db_block]
 set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# ------------------------------------------------------------------------------
-# Clock domain of each scan flop
-# ------------------------------------------------------------------------------
-# The clock net is followed back through clock gates and buffers to its port
-proc clock_port {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      foreach pin {CLK A} {
-        set input [[$iterm getInst] findITerm $pin]
-        if {$input ne "NULL"} {
-          set next [$input getNet]
-          break
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
-set domains {}
-set flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {$clock ni {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}} {
-    error "scan flop [$inst getName] has no clock port behind it"
-  }
-  dict set domains [$inst getName] $clock
-  lappend flops $inst
-}
-
-# ------------------------------------------------------------------------------
-# Shift units
-# ------------------------------------------------------------------------------
-# A synchronizer's stages shift as one unit, first stage first, so that no
-# first stage drives anything but its own second stage. Every other flop is a
-# unit of its own.
-# The second stage is the flop whose D the first stage drives, directly or
-# through one inverter or buffer.
-proc next_stage {inst} {
-  set found {}
-  set nets [list [[$inst findITerm QN] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set load [$iterm getInst]
-    if {$load ne $inst && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-      lappend nets [[$load findITerm Y] getNet]
-    }
-  }
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend found [$iterm getInst]
-      }
-    }
-  }
-  return $found
-}
-
-set second_stages {}
-set second_names {}
-foreach inst $flops {
-  set name [$inst getName]
-  if {[string first _sync.stage1 $name] < 0} continue
-  set partner [next_stage $inst]
-  if {[llength $partner] != 1 || [dict get $domains [$partner getName]] ne [dict get $domains $name]} {
-    error "synchronizer stage $name has no single second stage in its clock domain"
-  }
-  dict set second_stages $name $partner
-  dict set second_names [$partner getName] 1
-}
-
-set units {}
-foreach inst $flops {
-  set name [$inst getName]
-  if {[dict exists $second_names $name]} continue
-  set members [list $inst]
-  if {[dict exists $second_stages $name]} {
-    lappend members [dict get $second_stages $name]
-  }
-  lassign [$inst getLocation] x y
-  dict lappend units [dict get $domains $name] [list $x $y $members]
-}
+source [file join [file dirname [info script]] scan_util.tcl]
+set units [scan_units $block]
 
 # ------------------------------------------------------------------------------
 # Order by location
@@ -166,29 +75,6 @@ foreach lane {0 1 2 3} {
 # SDFH has only QN, so every flop inverts the shifted bit. The chain's first
 # scan input is its scan_in port, and its last flop drives scan_out in place of
 # the tie cell that synthesis left there.
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "port $name not found"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {block inst} {
-  set output [$inst findITerm QN]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-    $output connect $net
-  }
-  return $net
-}
-
 # Each scan port meets logic through a buffer of its own beside its pin, as
 # every other port does after the flow's port buffering
 proc port_buffer {block port_name direction name} {
@@ -214,26 +100,21 @@ proc port_buffer {block port_name direction name} {
   }
 }
 
-set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $listing "# Written by flow/scan_stitch.tcl: one line for each scan chain"
+set listed {}
 dict for {chain entry} $chains {
   lassign $entry clock ordered
   set previous [port_net $block "scan_in\[$chain\]"]
-  set length 0
-  set first ""
+  set flops {}
   foreach unit $ordered {
     foreach inst [lindex $unit 2] {
       set input [$inst findITerm SI]
       $input disconnect
       $input connect $previous
       set previous [output_net $block $inst]
-      if {$first eq ""} {
-        set first [$inst getName]
-      }
-      set last [$inst getName]
-      incr length
+      lappend flops $inst
     }
   }
+  set last [[lindex $flops end] getName]
   if {[string first _sync.stage1 $last] >= 0} {
     error "chain $chain ends on the first stage $last"
   }
@@ -258,7 +139,6 @@ dict for {chain entry} $chains {
   $port connect $previous
   port_buffer $block "scan_in\[$chain\]" input scan_in_buffer_$chain
   port_buffer $block "scan_out\[$chain\]" output scan_out_buffer_$chain
-  puts $listing "chain $chain clock $clock length $length first $first last $last"
-  puts [format "Scan chain %2d on %-8s %5d flops" $chain $clock $length]
+  dict set listed $chain [list $clock $flops]
 }
-close $listing
+write_chain_list $::env(RESULTS_DIR)/scan_chains.txt flow/scan_stitch.tcl $listed
