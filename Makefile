@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/supply_connect.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE
-.PHONY: fourstate scan
+.PHONY: fourstate scan formal
 .PHONY: elaboration picture
 
 synth: $(BUILD)/synth.done
@@ -123,6 +123,7 @@ signoff: $(BUILD)/final.done
 	$(MAKE) --no-print-directory backend-reports || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory scan || failed=1; \
+	$(MAKE) --no-print-directory formal || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -140,9 +141,26 @@ fourstate:
 elaboration:
 	tests/elaboration/run.sh
 
+# Proofs of the formatter mutant's equivalence and of the register flags
+formal:
+	formal/run.sh
+
 # Shift through every chain of the final netlist
 scan:
 	SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt tests/scan/run.sh
+
+# ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+# The five worst setup paths at SS of the final database under the flow's
+# constraints, to set beside the sign-off's own reports
+.PHONY: flow-paths
+flow-paths: $(BUILD)/final.done
+	TDEC_FLOW_DIR=$(CURDIR)/flow TDEC_DB=6_final.odb TDEC_SPEF=$(RESULTS)/6_final.spef \
+	  TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_flow.sdc TDEC_CORNER=slow \
+	  TDEC_PATHS=$(BUILD)/flow_paths.rpt $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl \
+	  RUN_LOG_NAME_STEM=report_paths
+	python3 flow/worst_paths.py $(BUILD)/flow_paths.rpt 5 ps
 
 # ------------------------------------------------------------------------------
 # Layout picture
