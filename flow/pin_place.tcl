@@ -9,11 +9,12 @@
 # than TDEC_PIN_TRACKS tracks: the neighbour's router then reaches every pin
 # on its own track with a free track between two pins for its via and
 # line-end spacing.
+# The flow sources this file inside a procedure, so the procedures below
+# find the block and the units themselves.
 set block [ord::get_db_block]
 set microns [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set min_tracks $::env(TDEC_PIN_TRACKS)
 
 # Track positions of a layer across the edge, in microns
 proc track_grid {layer_name} {
@@ -24,7 +25,7 @@ proc track_grid {layer_name} {
   } else {
     lassign [$grid getGridPatternX 0] origin count step
   }
-  set microns $::microns
+  set microns [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
   return [list [expr {$origin / $microns}] [expr {$step / $microns}] $count]
 }
 
@@ -40,7 +41,9 @@ proc bus {name low high} {
 # for a free slot. The slots are spread over low to high, one pitch apart,
 # with half a pitch at each end.
 proc place_group {edge slots low high {keep_out {}}} {
-  global block min_tracks
+  set block [ord::get_db_block]
+  set microns [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set min_tracks $::env(TDEC_PIN_TRACKS)
   set layer [expr {$edge in {left right} ? "M4" : "M5"}]
   lassign [track_grid $layer] origin step count
   set tracks [expr {int(($high - $low) / [llength $slots] / $step)}]
@@ -50,8 +53,8 @@ proc place_group {edge slots low high {keep_out {}}} {
   set pitch [expr {$tracks * $step}]
   set first [expr {$low + ($high - $low - ([llength $slots] - 1) * $pitch) / 2}]
   set die [$block getDieArea]
-  set die_x [expr {[$die xMax] / $::microns}]
-  set die_y [expr {[$die yMax] / $::microns}]
+  set die_x [expr {[$die xMax] / $microns}]
+  set die_y [expr {[$die yMax] / $microns}]
   set index 0
   foreach name $slots {
     set position [expr {$first + $index * $pitch}]
