@@ -20,7 +20,7 @@ arithmetic. Its ten findings are given below.
 .. table:: First review
 
    ==  ==========================================  ========  ===============================================  ================================================
-   #   Failing case                                Severity  Fix                                              Test or run
+   \#  Failing case                                Severity  Fix                                              Test or run
    ==  ==========================================  ========  ===============================================  ================================================
    1   Four 32-bit run records a beat and a whole  serious   16-bit run records without address, eight slots  ``+test=workload``:
        beat per address record: 0.27 blocks a                a beat, address records only for targets taken   walk_cycles_per_block 1.00 or
@@ -60,22 +60,22 @@ specification.
 
 .. table:: Second review
 
-   =  ============================================  ========  ===============================================  ====================
-      # Failing case                                Severity  Fix                                              Test or run
-   =  ============================================  ========  ===============================================  ====================
-      1 Five-slot address records at 1.25 packets   serious   An address record carries the packet's own       ``+test=workload``,
-      a cycle need ten slots a beat                           differential address, one to three slots, so a   ``+test=random``
-                                                              96-bit packet sends at most four
-      2 With light traffic a held lane stays under  serious   Markers carry a sequence number, and lanes       ``+test=deskew``
-      the release level, and the deskew aligns                align only on equal numbers
-      different marker columns
-      3 After alignment loss, harts walk later      serious   Every alignment loss or framing error puts a     ``+test=deskew``,
-      packets from stale addresses                            loss mark on every hart, which then waits for a  ``+test=reset_lane``
-                                                              sync packet
-      4 Two engines spinning in one bank starve a   serious   A write that has waited 16 cycles wins its       ``+test=load``
-      waiting code-map write for ever                         bank
-      5 The parser has no packet boundary after a   serious   Packets never span a marker column, and the      ``+test=deskew``,
-      marker                                                  first packet after one starts at bit 0           ``+test=faults``
-      6 The last blocks before a hart stops are     serious   Every packet end closes the run, with end type   ``+test=random``
-      never reported                                          0 when no transfer is taken
-   =  ============================================  ========  ===============================================  ====================
+   ==  ==========================================  ========  ===============================================  ====================
+   \#  Failing case                                Severity  Fix                                              Test or run
+   ==  ==========================================  ========  ===============================================  ====================
+   1   Five-slot address records at 1.25 packets   serious   An address record carries the packet's own       ``+test=workload``,
+       a cycle need ten slots a beat                         differential address, one to three slots, so a   ``+test=random``
+                                                             96-bit packet sends at most four
+   2   With light traffic a held lane stays under  serious   Markers carry a sequence number, and lanes       ``+test=deskew``
+       the release level, and the deskew aligns              align only on equal numbers
+       different marker columns
+   3   After alignment loss, harts walk later      serious   Every alignment loss or framing error puts a     ``+test=deskew``,
+       packets from stale addresses                          loss mark on every hart, which then waits for a  ``+test=reset_lane``
+                                                             sync packet
+   4   Two engines spinning in one bank starve a   serious   A write that has waited 16 cycles wins its       ``+test=load``
+       waiting code-map write for ever                       bank
+   5   The parser has no packet boundary after a   serious   Packets never span a marker column, and the      ``+test=deskew``,
+       marker                                                first packet after one starts at bit 0           ``+test=faults``
+   6   The last blocks before a hart stops are     serious   Every packet end closes the run, with end type   ``+test=random``
+       never reported                                        0 when no transfer is taken
+   ==  ==========================================  ========  ===============================================  ====================

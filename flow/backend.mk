@@ -117,33 +117,44 @@ $(BUILD)/final.done: $(BUILD)/eco.done $(BUILD)/final.inputs
 # ------------------------------------------------------------------------------
 # Clock, Gray bus and Vt reports
 # ------------------------------------------------------------------------------
-# Each report reads the final database with one corner loaded at a time
-REPORT_DB   ?= 6_final.odb
-REPORT_SPEF ?= $(RESULTS)/6_final.spef
-REPORT_ENV   = TDEC_FLOW_DIR=$(BACKEND_FLOW) TDEC_DB=$(REPORT_DB) \
-               TDEC_SPEF=$(REPORT_SPEF) TDEC_SDC=$(FUNC_SDC)
+# Each report reads the final database with one corner loaded at a time and
+# leaves its figures for the report document. TDEC_RUN names the run in it.
+REPORT_DB      ?= 6_final.odb
+REPORT_SPEF    ?= $(RESULTS)/6_final.spef
+REPORT_DOC     ?= $(CURDIR)/doc/reports.rst
+REPORT_FIGURES := $(BUILD)/reports/asap7/tweed_tdec/base/figures
+TDEC_RUN       ?=
+REPORT_ENV      = TDEC_FLOW_DIR=$(BACKEND_FLOW) TDEC_DB=$(REPORT_DB) \
+                  TDEC_SPEF=$(REPORT_SPEF) TDEC_SDC=$(FUNC_SDC)
 
 $(BUILD)/reports.inputs: $(BACKEND_FLOW)/report_clocks.tcl $(BACKEND_FLOW)/report_gray.tcl \
-                         $(BACKEND_FLOW)/report_vt.tcl $(BACKEND_FLOW)/report_util.tcl FORCE
+                         $(BACKEND_FLOW)/report_vt.tcl $(BACKEND_FLOW)/report_util.tcl \
+                         $(BACKEND_FLOW)/report_document.tcl FORCE
 	$(hashes)
 
 $(BUILD)/reports.done: $(BUILD)/final.done $(BUILD)/reports.inputs
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) backend-reports
 	touch $@
 
-# Every report runs, and the target fails afterwards if any of them failed
+# Every report runs, and the target fails afterwards if any of them failed.
+# Old figures are removed first, so that a session that stops early fails
+# the document step instead of leaving stale figures in it.
 .PHONY: backend-reports
 backend-reports:
+	rm -rf $(REPORT_FIGURES)
 	failed=0; \
 	for corner in slow fast; do \
 	  for report in clocks gray; do \
-	    $(REPORT_ENV) TDEC_CORNER=$$corner $(ORFS) run \
+	    $(REPORT_ENV) TDEC_FIGURES_DIR=$(REPORT_FIGURES) TDEC_CORNER=$$corner $(ORFS) run \
 	      RUN_SCRIPT=$(BACKEND_FLOW)/report_$$report.tcl \
 	      RUN_LOG_NAME_STEM=report_$${report}_$$corner || failed=1; \
 	  done; \
 	done; \
-	$(REPORT_ENV) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/report_vt.tcl \
-	  RUN_LOG_NAME_STEM=report_vt || failed=1; \
+	$(REPORT_ENV) TDEC_FIGURES_DIR=$(REPORT_FIGURES) $(ORFS) run \
+	  RUN_SCRIPT=$(BACKEND_FLOW)/report_vt.tcl RUN_LOG_NAME_STEM=report_vt || failed=1; \
+	TDEC_FIGURES_DIR=$(REPORT_FIGURES) TDEC_REPORT_DOC=$(REPORT_DOC) TDEC_RUN='$(TDEC_RUN)' \
+	  $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/report_document.tcl \
+	  RUN_LOG_NAME_STEM=report_document || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

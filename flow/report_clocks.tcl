@@ -8,6 +8,7 @@ set corner [open_corner_session]
 set insertion_limit [setting TDEC_INSERTION_LIMIT 350]
 set skew_limit [setting TDEC_SKEW_LIMIT 80]
 set expected_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+figure limits insertion $insertion_limit skew $skew_limit
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -49,11 +50,37 @@ dict for {name entry} $sinks {
 }
 
 # ------------------------------------------------------------------------------
+# Slew in the tree
+# ------------------------------------------------------------------------------
+# Every pin that a clock reaches counts: tree buffers, clock gates and the
+# sinks. No constraint limits this slew, so it is reported and not judged.
+set slews {}
+foreach pin [get_pins -hierarchical *] {
+  set clocks [clock_names $pin]
+  if {![llength $clocks]} continue
+  set slew [get_property $pin slew_max]
+  if {![finite $slew]} continue
+  foreach clock $clocks {
+    set entry {0 -1 ""}
+    if {[dict exists $slews $clock]} {
+      set entry [dict get $slews $clock]
+    }
+    lassign $entry count worst worst_pin
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    dict set slews $clock [list $count $worst $worst_pin]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Figures by clock
 # ------------------------------------------------------------------------------
 puts ""
-puts [format "%-9s %-6s %6s %6s %10s %10s %8s %8s" \
-  Clock Corner Sinks Macros "Insertion" "Earliest" "Skew" "Limits"]
+puts [format "%-9s %-6s %6s %6s %10s %10s %10s %8s %8s %8s" \
+  Clock Corner Sinks Macros "Insertion" "Earliest" "Mean" "Skew" "Slew" "Limits"]
 foreach clock $expected_clocks {
   if {![dict exists $figures $clock]} {
     failure "$clock reaches no sink"
@@ -69,12 +96,30 @@ foreach clock $expected_clocks {
   set late_skew [expr {$insertion - [lindex $by_late 0 2]}]
   set early_skew [expr {[lindex $by_early end 3] - [lindex $earliest 3]}]
   set skew [expr {max($late_skew, $early_skew)}]
+  set total 0.0
+  foreach row $rows {
+    set total [expr {$total + [lindex $row 2]}]
+  }
+  set mean [expr {$total / [llength $rows]}]
+  set tree_pins 0
+  set slew -1
+  set slew_pin ""
+  if {[dict exists $slews $clock]} {
+    lassign [dict get $slews $clock] tree_pins slew slew_pin
+  } else {
+    failure "$clock has no slew in its tree"
+  }
 
-  puts [format "%-9s %-6s %6d %6d %7.1f ps %7.1f ps %5.1f ps %3d/%d" \
-    $clock $corner [llength $rows] $macros $insertion [lindex $earliest 3] $skew \
+  puts [format "%-9s %-6s %6d %6d %7.1f ps %7.1f ps %7.1f ps %5.1f ps %5.1f ps %s/%s" \
+    $clock $corner [llength $rows] $macros $insertion [lindex $earliest 3] $mean $skew $slew \
     $insertion_limit $skew_limit]
   puts "          latest   [lindex $latest 0] ([lindex $latest 1])"
   puts "          earliest [lindex $earliest 0] ([lindex $earliest 1])"
+  puts "          slew     $slew_pin ($tree_pins pins)"
+  figure clock name $clock sinks [llength $rows] macros $macros \
+    latest $insertion earliest [lindex $earliest 3] mean $mean skew $skew \
+    latest_sink [lindex $latest 0] earliest_sink [lindex $earliest 0] \
+    tree_pins $tree_pins slew $slew slew_pin $slew_pin
 
   if {$clock eq "core_clk" && $macros != 11} {
     failure "core_clk reaches $macros SRAM clock pins, expected 11"
@@ -95,4 +140,4 @@ foreach clock [dict keys $figures] {
   }
 }
 
-finish_report "report_clocks ($corner)"
+finish_report "report_clocks ($corner)" clocks_$corner

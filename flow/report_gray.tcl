@@ -7,6 +7,7 @@ set corner [open_corner_session]
 
 set delay_limit [setting TDEC_GRAY_DELAY_LIMIT 1000]
 set spread_limit [setting TDEC_GRAY_SPREAD_LIMIT 200]
+figure limits delay $delay_limit spread $spread_limit
 
 # ------------------------------------------------------------------------------
 # Buses
@@ -36,8 +37,12 @@ if {[dict size $buses] != 8} {
 puts ""
 puts [format "%-34s %-8s %-6s %4s %10s %10s %10s" Bus Clock Corner Bits "Worst" "Best" "Spread"]
 dict for {sync cells} [lsort -stride 2 -index 0 $buses] {
-  regexp {u_(write|read)_gray_sync} $sync -> direction
+  if {![regexp {^g_lane\[(\d+)\]\.u_lane\.u_(write|read)_gray_sync$} $sync -> lane direction]} {
+    failure "$sync is not a lane pointer synchronizer"
+    continue
+  }
   set capture_clock [expr {$direction eq "write" ? "core_clk" : ""}]
+  set launch_clock ""
   set worst ""
   set best ""
   set worst_bit ""
@@ -61,6 +66,12 @@ dict for {sync cells} [lsort -stride 2 -index 0 $buses] {
     }
     if {$capture_clock eq ""} {
       set capture_clock [lindex $capture 0]
+    }
+    if {$launch_clock eq ""} {
+      set launch_clock [lindex $launch 0]
+    }
+    if {$launch ne $launch_clock} {
+      failure "[get_full_name $endpoint] is launched on $launch, the bus on $launch_clock"
     }
     if {$capture ne $capture_clock || ($direction eq "read" && ![string match rx_clk* $capture])} {
       failure "[get_full_name $endpoint] is captured on $capture"
@@ -89,6 +100,8 @@ dict for {sync cells} [lsort -stride 2 -index 0 $buses] {
   set spread [expr {$worst - $best}]
   puts [format "%-34s %-8s %-6s %4d %7.1f ps %7.1f ps %7.1f ps" \
     $sync $capture_clock $corner [llength $cells] $worst $best $spread]
+  figure bus name $sync lane $lane pointer $direction launch $launch_clock capture $capture_clock \
+    bits [llength $cells] worst $worst best $best spread $spread worst_bit $worst_bit
   if {[llength $cells] != 7} {
     failure "$sync has [llength $cells] bits, expected 7"
   }
@@ -100,4 +113,4 @@ dict for {sync cells} [lsort -stride 2 -index 0 $buses] {
   }
 }
 
-finish_report "report_gray ($corner)"
+finish_report "report_gray ($corner)" gray_$corner

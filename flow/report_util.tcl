@@ -12,13 +12,31 @@ proc setting {name default} {
 # Failures are collected and printed, and the session ends with a non-zero
 # exit code if there was any
 set ::report_failures 0
+set ::report_figures {}
 
 proc failure {text} {
   incr ::report_failures
   puts "FAIL: $text"
+  figure failure text $text
 }
 
-proc finish_report {name} {
+# One line of the figures file that the report document is written from
+proc figure {kind args} {
+  lappend ::report_figures [list $kind {*}$args]
+}
+
+# The figures file is written last, ending in its result line, so that a
+# session that stops early leaves no file for the document to read.
+proc finish_report {name stem} {
+  set result [expr {$::report_failures ? "FAIL" : "PASS"}]
+  figure result report $name status $result findings $::report_failures
+
+  set folder [setting TDEC_FIGURES_DIR $::env(REPORTS_DIR)]
+  file mkdir $folder
+  set out [open $folder/$stem.figures w]
+  puts $out [join $::report_figures \n]
+  close $out
+
   if {$::report_failures} {
     puts "$name: FAIL, $::report_failures findings"
     exit 1
@@ -73,6 +91,8 @@ proc open_corner_session {} {
     }
   }
   puts "Session: [file tail $database], corner $corner, parasitics $parasitics"
+  figure session database [file tail $database] corner $corner parasitics $parasitics \
+    constraints [file tail [setting TDEC_SDC constraints/tweed_tdec_func.sdc]]
 
   # Pin properties read arrivals as the timer last left them, and a clock
   # query alone leaves the data arrivals unset, so both searches run here.

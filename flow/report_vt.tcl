@@ -6,12 +6,14 @@ source $::env(TDEC_FLOW_DIR)/report_util.tcl
 
 set slvt_limit [setting TDEC_SLVT_LIMIT 35]
 set utilization_limit [setting TDEC_UTILIZATION_LIMIT 70]
+figure limits slvt $slvt_limit utilization $utilization_limit
 
 set database $::env(RESULTS_DIR)/[setting TDEC_DB 6_final.odb]
 if {![file exists $database]} {
   error "no database $database"
 }
 read_db $database
+figure session database [file tail $database]
 set block [ord::get_db_block]
 set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -47,14 +49,15 @@ foreach inst [$block getInsts] {
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {!$total} {
   failure "no standard cell found"
-  finish_report report_vt
+  finish_report report_vt vt
 }
 
 puts ""
 puts [format "%-5s %8s %8s %10s" Vt Cells Share "Area"]
 foreach vt {LVT RVT SLVT} {
-  puts [format "%-5s %8d %7.1f%% %7.0f um2" $vt [dict get $counts $vt] \
-    [expr {100.0 * [dict get $counts $vt] / $total}] [dict get $areas $vt]]
+  set share [expr {100.0 * [dict get $counts $vt] / $total}]
+  puts [format "%-5s %8d %7.1f%% %7.0f um2" $vt [dict get $counts $vt] $share [dict get $areas $vt]]
+  figure vt name $vt cells [dict get $counts $vt] share $share area [dict get $areas $vt]
 }
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / $total}]
 if {$slvt_share > $slvt_limit} {
@@ -71,8 +74,9 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts ""
 puts [format "Core %.0f um2, standard cells %.0f um2, macros %.0f um2, utilization %.1f%% (limit %s%%)" \
   $core_area $cell_area $macro_area $utilization $utilization_limit]
+figure area core $core_area cells $cell_area macros $macro_area utilization $utilization
 if {$utilization > $utilization_limit} {
   failure [format "utilization %.1f%% is over %s%%" $utilization $utilization_limit]
 }
 
-finish_report report_vt
+finish_report report_vt vt
