@@ -25,7 +25,8 @@ RTL_FILES        := $(wildcard rtl/*.sv)
 SDC_FILES        := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_util.tcl flow/supply_connect.tcl
+PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_face.tcl flow/scan_stitch.tcl \
+                    flow/scan_util.tcl flow/supply_connect.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE
 .PHONY: fourstate scan formal
@@ -165,6 +166,9 @@ flow-paths: $(BUILD)/final.done
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-picture: $(BUILD)/check.done
-	ODB=$(RESULTS)/3_place.odb OUT=$(BUILD)/placed_boxes.txt openroad -exit -no_init flow/dump_instances.tcl
-	klayout -zz -r flow/layout_picture.py -rd boxes=$(BUILD)/placed_boxes.txt -rd out=doc/images/placed.png
+# The final layout's cells coloured by unit, for the README
+PICTURE_DB ?= 6_final.odb
+
+picture: $(BUILD)/final.done
+	ODB=$(RESULTS)/$(PICTURE_DB) OUT=$(BUILD)/layout_boxes.txt openroad -exit -no_init flow/dump_instances.tcl
+	klayout -zz -r flow/layout_picture.py -rd boxes=$(BUILD)/layout_boxes.txt -rd out=doc/images/layout.png

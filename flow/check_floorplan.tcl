@@ -111,7 +111,16 @@ foreach macro $macros {
   set pin_side [expr {$pin_x / $pins < $middle ? "west" : "east"}]
   set logic_side [expr {$logic_x / $loads < $middle ? "west" : "east"}]
   puts [format "%-50s %-5s pins %s, logic %s" [$macro getName] [$macro getOrient] $pin_side $logic_side]
-  if {$pin_side ne $logic_side} {
+
+  # A lane buffer's pins face west towards the PHY and its write side, which
+  # drive all of its inputs. Its read data goes both to the west strip and
+  # towards the deskew (45 and 54 loads of lane 0 in run 08), so the side of
+  # its outputs' loads says nothing of its orientation.
+  if {[[$macro getMaster] getName] eq "fakeregfile_64x64"} {
+    if {$pin_side ne "west"} {
+      finding "[$macro getName] faces its pins $pin_side, away from its lane's pins in the west"
+    }
+  } elseif {$pin_side ne $logic_side} {
     finding "[$macro getName] faces its pins $pin_side, away from its logic in the $logic_side"
   }
 }

@@ -72,8 +72,9 @@ export IO_PLACER_V          = M5
 export TDEC_PIN_TRACKS      = 2
 export PLACE_DENSITY        = 0.62
 
-# Scan chains are stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = $(TDEC_FLOW)/scan_stitch.tcl
+# After global placement the return stacks turn to face their logic and the
+# scan chains are stitched by location
+export POST_GLOBAL_PLACE_TCL = $(TDEC_FLOW)/post_global_place.tcl
 export TDEC_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Buffers added by placement and repair join the supply nets

@@ -1,0 +1,6 @@
+# ==============================================================================
+# post_global_place.tcl : steps between global and detailed placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] macro_face.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
