@@ -1,44 +1,56 @@
-=================
-Integration Notes
-=================
+=============================================
+Tweed-TDEC Trace Decoder: Integration Notes
+=============================================
 
 ``tweed_tdec`` is one flat hard block in ASAP7. It is placed in the chip with
 its lane pins facing the four lane PHYs on the west, its record and
 configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
-The figures come from run 07 (see runs/) unless a row says otherwise.
+
+Every figure below comes from run 07 (run record "Run 07: Full Build and
+Sign-off from a Clean Clone", commit f54c4ab) unless a table says otherwise.
+The release run will replace them. The insertion figures come from the clock
+report (``make reports``). ``make views`` writes the views, the reference
+arrivals and the model figures from the final database.
 
 1 Outline and Layers
 ====================
 
-The block's outline and layer use are given below.
+The outline and the use of each layer are given below.
 
-.. table:: Outline
+.. table:: Outline and layers
 
-   ===================  ==============================================
-   Item                 Value
-   ===================  ==============================================
-   Die                  200.448 x 160.380 um, origin at lower left
-   Core                 197.748 x 158.220 um, offset 1.350 x 1.080 um
-   Signal layers        M1 to M7, pins on M4 (west, east) and M5
-                        (north, south)
-   Supply layers        M1 and M2 rails, M5 and M6 straps, M8 and M9
-                        straps at 10.8 um
-   Supplies             ``VDD`` and ``VSS``, one domain
-   ===================  ==============================================
+   ==================  ===========================================================
+   Item                Value
+   ==================  ===========================================================
+   Die                 200.448 x 160.380 um, origin at the lower left corner
+   Core                197.748 x 158.220 um, offset 1.350 x 1.080 um
+   Signal pins         398, on M4 on the west and east edges and on M5 on the north
+                       and south edges
+   Signal routing      M2 to M7, with M1 for cell pins only
+   Supply grid         M1 and M2 rails, M5 and M6 straps at 5.4 um, M8 and M9 straps
+                       at 10.8 um
+   M9 straps           18 for each rail, 1.6 um wide, running north from y = 1.071 to
+                       159.309 um, VSS from x = 5.95 um and VDD from x = 9.15 um, each
+                       rail at a pitch of 10.8 um
+   Supplies            ``VDD`` and ``VSS``, one domain
+   ==================  ===========================================================
 
-The chip must not route over the block on M1 to M9. The pin of every port and
-its position on its edge are listed in the document Pin Orders, which is
-generated from the final database (``make pin-order``). That order is the one
-agreed with the PHY and capture-buffer owners.
+The block uses M1 to M8 over its whole outline, so the chip must place no
+shape of its own over the block on those layers. On M9 the block has only its
+supply straps, which are the pins that the chip's bumps land on. The chip must
+place no other M9 shape over the block. The position of every signal pin is
+listed in the document Pin Orders, which is generated from the final database
+(``make pin-order``) and is the order agreed with the PHY and capture-buffer
+owners.
 
 2 Supply
 ========
 
-The block takes its supply from the chip's bumps on its M9 straps. The static
-drop limit of 3% on each rail holds only with the bump plan below, which the
-chip's bump map must give the block or better.
+The chip must feed each rail of the block from 20 bumps placed as below, or
+from more bumps at the same or a smaller spacing. The columns are about 43 um
+apart and the rows about 40 um.
 
 .. table:: Bumps over the block
 
@@ -49,95 +61,328 @@ chip's bump map must give the block or better.
    VSS   20     28.35, 71.55, 114.75, 157.95                  12, 46, 80, 114, 148
    ====  =====  ============================================  ===================
 
-Each bump's pad is taken as 16 um wide and landing on one M9 strap of its
-rail. The block's power on the workload is given in the README's targets
-table. It rests on typical-only SRAM views and the macro power estimates of
-the specification, so it is an estimate.
+Each bump's pad must be at least 16 um wide and land on one M9 strap of its
+rail. With this plan the sign-off's static analysis gave a drop of 2.16% on
+VDD and 2.11% on VSS, against the specification's limit of 3% for each rail.
+That figure rests on the following:
+
+* Each pad feeds its strap at three points 6 um apart (at the row and 6 um
+  either side), which stand for the bump as an ideal source at the nominal
+  supply.
+* The power is that of the final netlist on the testbench's sustained
+  workload in the ``func`` mode at the typical corner, 73.1 mW. It uses the
+  typical-only SRAM views and the specification's macro power estimates (2.0
+  mW for each 256x64, 1.5 mW for each 128x64 and each two-clock 64x64), so it
+  is an estimate.
+* The drop of the bumps, the package and the chip's own grid up to the bumps
+  is not included.
+
+The drops of the two levels add, so the chip's IR budget must allow the block
+at least 2.2% of each rail, and the chip's own drop up to the bumps must fit
+in what the chip's limit leaves.
 
 3 Clocks
 ========
 
 The core clock and the four lane clocks are asynchronous to each other. Each
-is balanced inside the block, and the chip balances its own flops against the
-insertion delay measured at the block's registers, given in the README's
-targets table at SS and FF. Ports are flop to flop, so the budgets of the
-next section count from the mean clock arrival at the block's registers.
+is balanced inside the block. Insertion delay is counted from the clock pin
+with the constraints' driving cell (``BUFx4_ASAP7_75t_R``) in front of it and
+5% OCV, late for the latest register and early for the earliest. The figures
+at the block's sinks are given below.
+
+.. table:: Clock insertion at the sinks
+
+   =========  ======  ========  ======  =====  ===================
+   Clock      Corner  Earliest  Latest  Skew   Reference register
+                      (ps)      (ps)    (ps)   late / early (ps)
+   =========  ======  ========  ======  =====  ===================
+   core_clk   SS      239.2     324.1   50.7   295.6 / 258.9
+   rx_clk0    SS      54.5      75.1    11.2   65.5 / 55.8
+   rx_clk1    SS      63.1      91.3    17.9   75.7 / 64.9
+   rx_clk2    SS      55.1      78.2    13.7   65.9 / 56.2
+   rx_clk3    SS      55.3      76.2    11.4   66.0 / 56.2
+   core_clk   FF      155.5     227.7   50.7   193.3 / 169.6
+   rx_clk0    FF      34.2      46.7    7.0    41.3 / 35.6
+   rx_clk1    FF      39.2      58.1    13.0   47.3 / 41.2
+   rx_clk2    FF      34.2      49.2    9.7    41.1 / 35.3
+   rx_clk3    FF      34.5      47.3    7.4    41.2 / 35.5
+   =========  ======  ========  ======  =====  ===================
+
+The specification's limits are 350 ps of insertion and 80 ps of skew for every
+clock. The neighbours balance their port registers to the block's reference
+register of each clock, the register whose arrival at that corner lies
+nearest the mean arrival of the clock's registers. The port budgets of
+section 4 count from its arrival. The reference registers of the ``shift``
+mode differ slightly (``core_clk`` 298.4 / 260.6 ps at SS, since the clock
+gates are forced on) and are listed in its constraints files. The timing
+models of section 7 hold the tree from the clock pin without the driving
+cell, so the chip adds its own clock driver there.
 
 4 Port Timing
 =============
 
-The budgets below are those of the constraints of the ``func`` mode, in ns
-outside the block.
+4.1 Budgets
+-----------
+
+The port budgets of the ``func`` mode are given below. Each is the time
+outside the block, counted from the clock edge at the clock's reference
+register.
 
 .. table:: Port budgets in func mode
 
    ======================================  ==============  ===================================
-   Ports                                   Budget outside  Reference
+   Ports                                   Budget outside  Clock
    ======================================  ==============  ===================================
-   ``laneN_data``, ``laneN_header``,       0.080 to 0.900  rising ``rx_clkN``
+   ``laneN_data``, ``laneN_header``,       80 to 900 ps    rising ``rx_clkN``
    ``laneN_valid``
-   ``cfg_tdata``, ``cfg_tlast``,           0.625           rising ``core_clk``
+   ``cfg_tdata``, ``cfg_tlast``,           0 to 625 ps     rising ``core_clk``
    ``cfg_tvalid``
-   ``cfg_tready``                          0.625           rising ``core_clk``
-   ``rec_*`` outputs                       0.550           rising ``core_clk``
-   ``rec_tready``                          0.550           rising ``core_clk``
+   ``cfg_tready``                          0 to 625 ps     rising ``core_clk``
+   ``rec_*`` outputs                       0 to 550 ps     rising ``core_clk``
+   ``rec_tready``                          0 to 550 ps     rising ``core_clk``
+   ``scan_in``, ``scan_out``               0 to 625 ps     ``core_clk`` for chains 0 to 7,
+                                                           ``rx_clkN`` for chain 8 + N
    ``core_rst_n``, ``rx_rst_nN``           asynchronous    bounded at 1.0 ns inside
    ======================================  ==============  ===================================
 
 ``rec_tready`` drives the load enables of the output register and its skid
-register through buffers only, with 0.66 ns inside. ``cfg_tready`` and
-``rec_tvalid`` fall as soon as ``core_rst_n`` is asserted, without a clock
-edge. In ``shift`` mode every port has 4.0 ns outside against 10 ns clocks.
+register through buffers only. ``cfg_tready`` and ``rec_tvalid`` fall as soon
+as ``core_rst_n`` is asserted, without a clock edge. In ``shift`` mode every
+port has 4.0 ns outside against 10 ns clocks.
+
+4.2 Budgets as numbers
+----------------------
+
+The standalone constraints of section 7 give every port delay as a number
+from the ideal clock edge at the clock pin. An input delay is the budget plus
+the reference register's arrival at that corner, the late arrival for
+``-max`` and the early one for ``-min``. An output delay is the budget less
+that arrival. The arrivals are those of the table in section 3 and are listed
+at the head of each constraints file. The asynchronous bound of
+``core_rst_n`` ignores clock latency, so on its paths through the gates to
+``cfg_tready`` and ``rec_tvalid`` it becomes 1000 ps less the late arrival.
+Read on the final netlist and parasitics, the standalone constraints give
+every port the slack that the source constraints give it on the database
+(section 7.5).
+
+4.3 Models against budgets
+--------------------------
+
+The table below compares each ``func`` model's setup and clock-to-output with
+the budgets. "Model" is the largest setup arc over the group's bits and edges,
+or the largest clock-to-output at the constraints' load of 10 fF. "Inside" is
+the time that the model needs from the clock edge at the reference register:
+the setup plus the mean register arrival of the clock in the model, or the
+clock-to-output less that arrival. "Room" is the period less the setup
+uncertainty and the budget outside.
+
+.. table:: Models against the func budgets (ps)
+
+   ==========================================  ======  =====  =======  ======  ====  ======
+   Ports                                       Corner  Model  Arrival  Inside  Room  Margin
+   ==========================================  ======  =====  =======  ======  ====  ======
+   ``laneN_data``, setup (worst lane 1)        SS      101.5  63.2     164.7   1040  875.3
+   ``laneN_header``, setup (worst lane 2)      SS      99.9   55.8     155.7   1040  884.3
+   ``laneN_valid``, setup (worst lane 3)       SS      122.8  55.6     178.3   1040  861.7
+   ``cfg_tdata``, ``cfg_tlast``,               SS      -34.0  257.1    223.1   585   361.9
+   ``cfg_tvalid``, setup
+   ``rec_tready``, setup                       SS      298.8  257.1    555.8   660   104.2
+   ``cfg_tready``, clock to output             SS      546.9  257.1    289.8   585   295.2
+   ``rec_*`` outputs, clock to output          SS      450.4  257.1    193.3   660   466.7
+   ``laneN_data``, setup (worst lane 2)        FF      40.9   35.8     76.7    1040  963.3
+   ``laneN_header``, setup (worst lane 2)      FF      36.0   35.8     71.8    1040  968.2
+   ``laneN_valid``, setup (worst lane 3)       FF      47.1   35.8     83.0    1040  957.0
+   ``cfg_tdata``, ``cfg_tlast``,               FF      -63.6  174.2    110.6   585   474.4
+   ``cfg_tvalid``, setup
+   ``rec_tready``, setup                       FF      151.1  174.2    325.3   660   334.7
+   ``cfg_tready``, clock to output             FF      333.7  174.2    159.5   585   425.5
+   ``rec_*`` outputs, clock to output          FF      270.6  174.2    96.5    660   563.5
+   ==========================================  ======  =====  =======  ======  ====  ======
+
+Every group has room left at both corners. The least is at ``rec_tready``,
+whose path to the load enables has 104 ps to spare at SS in the model.
+
+The models hold neither the 5% OCV derate nor the constraints' driving cell,
+so their times are shorter than those of the sign-off by a few percent. The
+chip's own derate applies to them.
 
 5 Resets
 ========
 
-Each clock domain has its own active-low reset port, asserted asynchronously
-and released through a reset synchronizer inside the block. A reset must be
-held for its minimum length given in the Tweed-TDEC Trace Decoder Interface
-(section 7, Resets), and a
-new reset of a lane must not start before the previous round has finished.
+Each clock domain has its own active-low reset port. Each reset is asserted
+asynchronously and released through a two-flop synchronizer inside the block,
+so its release needs no timing from the chip. The minimum lengths and the
+spacing below follow from the Interface (section 7, Resets) and the
+Specification (section 8.2, Resets) of the Tweed-TDEC Trace Decoder.
+
+.. table:: Reset requirements
+
+   ==========  ==============  =========================================================
+   Reset       Minimum length  Spacing
+   ==========  ==============  =========================================================
+   core_rst_n  40 ns           12.5 ns from its release to its next assertion
+   rx_rst_nN   40 ns           14 ns from its release to the next assertion of
+                               ``rx_rst_nN``
+   ==========  ==============  =========================================================
+
+A reset of either side flushes a lane with a request and acknowledge
+handshake that ends after the release, and a new reset of the same side must
+not start before the acknowledge of the previous round has fallen, because
+its request would otherwise meet the old acknowledge. After the release of
+``rx_rst_nN`` the round closes 3 ``rx_clkN`` edges, 3 ``core_clk`` edges and
+2 ``rx_clkN`` edges later, at most 13.75 ns at the nominal periods. After the
+release of ``core_rst_n`` it closes 3 ``core_clk``, 3 ``rx_clkN`` and
+2 ``core_clk`` edges later, at most 12.25 ns. The spacings above round these
+up. Resets of different domains need no spacing between them. The minimum
+lengths count cycles of the clocks named in the Interface, so ``core_clk``
+and the lane's ``rx_clkN`` must run while a reset is asserted.
 
 6 Test
 ======
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at
-100 MHz. The chains are given below. Every scan flop has only an inverted
-output, so a bit that passes an odd number of flops leaves the chain
-inverted.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
+100 MHz, the clock gates are forced on and the reset synchronizers are
+bypassed, so each reset port is an ordinary input of its domain. In
+functional use both ports must be held at 0. The chains of run 07 are given
+below (``scan_chains.txt`` beside the placed database).
 
 .. table:: Scan chains
 
-   =====  ========  =====  =====================================
-   Chain  Clock     Flops  Ports
-   =====  ========  =====  =====================================
-   0      core_clk  1,658  ``scan_in[0]``, ``scan_out[0]``
-   1-7    core_clk  1,657  ``scan_in[k]``, ``scan_out[k]``
-   8-11   rx_clkN   71     ``scan_in[8+N]``, ``scan_out[8+N]``
-   =====  ========  =====  =====================================
+   =========  ========  =============  =====================================
+   Chain      Clock     Flops          Ports
+   =========  ========  =============  =====================================
+   0          core_clk  1,658          ``scan_in[0]``, ``scan_out[0]``
+   1 to 7     core_clk  1,657 each     ``scan_in[k]``, ``scan_out[k]``
+   8 + N      rx_clkN   71 each        ``scan_in[8+N]``, ``scan_out[8+N]``
+   =========  ========  =============  =====================================
 
-The flops of the reset synchronizers have an asynchronous reset and are on no
-chain.
+Every scan flop has only an inverted output, so a chain of odd length (chains
+1 to 11) delivers its bits inverted. The flops of the reset synchronizers have
+an asynchronous reset and are on no chain.
 
 7 Hand-off Views
 ================
 
-``make views`` gathers the views below in ``build/views`` from the final
-database. None of them is committed.
+``make views`` writes the views below to ``build/views`` from the final
+database, after ``make final``. None of them is committed. It runs one
+OpenROAD session for the constraints and one for the model of each mode and
+corner, one for the abstract, and then the read-back of section 7.5, and it
+fails when any of them fails. On the run 07 database it took 20 minutes with
+one thread for each session.
 
 .. table:: Hand-off views
 
-   ==================================  ==============================================
-   File                                Content
-   ==================================  ==============================================
-   ``tweed_tdec.gds``                  Layout, SRAMs as empty cells of the kit
-   ``tweed_tdec.lef``                  Abstract with pins and obstructions
-   ``tweed_tdec_MODE_CORNER.lib``      Timing model for ``func`` and ``shift`` at the
-                                       slow and fast corners, each written alone
-   ``tweed_tdec.v``                    Final netlist
-   ``tweed_tdec.spef``                 Extracted parasitics
-   ``tweed_tdec_*.sdc``                Constraints of both modes and the flow's own
-   ==================================  ==============================================
+   ================================  ===================================================
+   File                              Content
+   ================================  ===================================================
+   ``tweed_tdec.gds``                Layout, with the SRAMs as empty cells
+   ``tweed_tdec.lef``                Abstract: pins, supply straps and obstructions
+   ``tweed_tdec_MODE_CORNER.sdc``    Standalone constraints of ``func`` and ``shift`` at
+                                     the ``slow`` (SS) and ``fast`` (FF) corners
+   ``tweed_tdec_MODE_CORNER.lib``    Timing model of each mode and corner
+   ``tweed_tdec.v``                  Final netlist
+   ``tweed_tdec.spef``               Extracted parasitics of the final netlist
+   ``check.log``                     What the read-back checked, and its outcome
+   ================================  ===================================================
 
-The timing models are written with the block's constraints, which set a
-driving cell on every input, so their input arcs include that cell's delay.
+7.1 Constraints
+---------------
+
+Each constraints file is written by the timer from the mode's committed
+constraints on the final database, with the port budgets turned into numbers
+as section 4.2 gives. It sources no file, calls no procedure, and names only
+the block's ports, pins and cells and the kit's cells (the driving cell and
+the SRAMs, which carry 10% derates as their views are typical only). The
+crossings' bounds list their start and end flops by name. A file holds the
+reference arrivals of one corner, so it is read with that corner's Liberty.
+
+7.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in a session with one mode
+and one corner loaded, because a session with several corners gives the fast
+model the slow clock-to-output. Its arcs hold the following:
+
+.. table:: Arcs of the timing models
+
+   ==========================  ====================================================================
+   Arc                         Content
+   ==========================  ====================================================================
+   Setup, hold                 For each input bit and edge, the worst over its paths of the data
+                               arrival at the register less the clock arrival there, plus the
+                               register's setup (for hold, the clock arrival less the earliest data
+                               arrival, plus hold), both counted from the pins, as one number
+   Clock to output             The latest arrival at each output from the clock pin's edge,
+                               through the tree, as a table over the output load
+   Combinational               ``core_rst_n`` to ``cfg_tready`` and ``rec_tvalid`` through their
+                               gates, as a table over the output load
+   Clock tree path             Earliest and latest insertion from each clock pin
+   ==========================  ====================================================================
+
+Each input is given the transition that the constraints' driving cell gives
+it at the pin, and the driving cell is left out, so no arc holds a driver's
+delay and the chip counts its own driver once. Input capacitances are those
+of the extracted netlist, and ``VDD`` and ``VSS`` are supply pins. The tool
+sets the derates aside while it writes a model, so no arc holds the 5% OCV or
+the SRAMs' 10%, and no arc holds clock uncertainty. The arcs rest on the
+typical-only SRAM views and are estimates where a path passes an SRAM.
+
+The ``shift`` models are written with ``test_mode`` free rather than held at
+1, because the timer passes no clock edge through a clock gate whose test
+enable is held at 1. The engines' registers, where chains 1 to 7 begin and
+end, would otherwise have no arcs. The ``shift`` arcs therefore also take in
+the paths that ``test_mode`` selects in functional use, and can only be the
+larger for it.
+
+7.3 Abstract
+------------
+
+The abstract is written from the final database. Every signal port has one
+pin with the database's direction, layer and box, ``VDD`` and ``VSS`` are
+inout supply pins made of their M9 straps, and M1 to M8 are obstructed over
+the whole outline. M9 carries no obstruction, since it holds nothing but the
+straps.
+
+7.4 GDS
+-------
+
+The GDS is the final stage's stream of the database. The kit's SRAM views
+have no layout, so ``fakeram_256x64`` (4 instances), ``fakeram7_128x64`` (3)
+and ``fakeregfile_64x64`` (4) are empty cells in it. Chip assembly must
+replace them with the SRAMs' layouts before the chip's DRC and LVS. A read of
+the run 07 GDS with KLayout found the top cell ``tweed_tdec`` at 200.448 x
+160.380 um and those three cells without a shape.
+
+7.5 Read-back
+-------------
+
+The read-back (flow/check_views.tcl) reads every view except the GDS in
+sessions of its own and writes ``check.log``:
+
+* The abstract is read into OpenROAD beside the final database, and every
+  signal pin is compared with its port in direction, layer and box, the
+  supply pins with the M9 straps, and the obstructions with the outline.
+* For each mode and corner, the netlist, the constraints file and the
+  parasitics are read into OpenSTA, and any warning or error fails. The worst
+  setup and hold slack through every data port must equal, within 0.05 ps,
+  what the source constraints give on the database.
+* Each model is read, its ports are compared with the netlist's, its arcs
+  are counted by kind, and every port with a budget, other than those held by
+  case analysis, must have its setup or clock-to-output arc.
+
+On the run 07 database every part passed. The log reads, in part::
+
+   Abstract      398 signal pins checked against the database (direction, layer, box)
+                 supply pins VDD 18 and VSS 18 M9 straps, obstructions on M1 M2 M3 M4 M5 M6 M7 M8
+   Timing views of mode func at the slow corner
+   Netlist       88845 instances, 398 ports
+   Constraints   tweed_tdec_func_slow.sdc read without a warning, 5 clocks
+   Parasitics    tweed_tdec.spef read without a warning
+   Port slacks   393 ports, setup and hold as with the source constraints (largest difference 0.000 ps)
+   Model         tweed_tdec_func_slow.lib, 398 ports, 622 arc sets: hold 219, setup 224,
+                 combinational 2, Reg Clk to Q 167, min clock tree path 5, max clock tree path 5
+
+The ``shift`` models have 637 arc sets. Given the same views with the pin of
+``rec_tdata[5]`` taken out of the abstract, the read-back reported ``FAIL:
+port rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
+code.

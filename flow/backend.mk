@@ -160,25 +160,35 @@ backend-reports:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, abstract, a timing model for each mode and corner, the final netlist,
-# its parasitics and the constraints of both modes, gathered in build/views
-VIEWS := $(CURDIR)/build/views
+# Standalone constraints and a timing model for each mode and corner, each in
+# a session of its own, the abstract, the GDS, the final netlist and its
+# parasitics. The read-back writes check.log beside them and fails the target
+# when a view does not read back as the database has it.
+VIEWS      := $(CURDIR)/build/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_ENV   = TDEC_VIEWS_DIR=$(VIEWS) TDEC_VIEWS_WORK=$(VIEWS_WORK)
 
 .PHONY: views
 views: $(BUILD)/final.done
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(REPORT_ENV) TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_$$mode.sdc TDEC_MODE=$$mode \
-	      TDEC_CORNER=$$corner TDEC_VIEWS_DIR=$(VIEWS) $(ORFS) run \
-	      RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	    for step in constraints model; do \
+	      $(VIEWS_ENV) TDEC_VIEW_STEP=$$step TDEC_MODE=$$mode TDEC_CORNER=$$corner \
+	        TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_$$mode.sdc $(ORFS) run \
+	        RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$${step}_$${mode}_$$corner || exit 1; \
+	    done; \
 	  done; \
 	done
+	$(VIEWS_ENV) TDEC_VIEW_STEP=abstract $(ORFS) run \
+	  RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_abstract
 	cp $(RESULTS)/6_final.gds $(VIEWS)/tweed_tdec.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/tweed_tdec.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/tweed_tdec.spef
-	cp constraints/*.sdc $(VIEWS)/
+	$(VIEWS_ENV) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/check_views.tcl \
+	  RUN_LOG_NAME_STEM=check_views
 
 # ------------------------------------------------------------------------------
 # Pin orders
