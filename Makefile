@@ -95,13 +95,19 @@ $(BUILD)/place.done: $(BUILD)/floorplan.done $(BUILD)/place.inputs
 # Checks on the placed design
 # ------------------------------------------------------------------------------
 # Both run in the flow's environment and write their logs beside its own
+# The three checks are single sessions and run side by side
 $(BUILD)/check.done: $(BUILD)/place.done $(BUILD)/check.inputs
-	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory -j3 check
 	touch $@
 
-check:
-	TDEC_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func
-	TDEC_MODE=shift $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift
+.PHONY: check-func check-shift check-floorplan
+check: check-func check-shift check-floorplan
+
+check-func check-shift:
+	TDEC_MODE=$(@:check-%=%) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+	  RUN_LOG_NAME_STEM=check_place_$(@:check-%=%)
+
+check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 clean:
