@@ -26,4 +26,5 @@ reason from a report, a review or a failing test.
    05   Scan chains, first sign-off     sign-off   +0.002  0.0     -0.026  0         0/125  17,413
    06   Leaf buffers for SRAM clocks    GDS        +0.005  0.0     -0.003  0         0      n/a
    07   Full build and sign-off         sign-off   +0.018  0.0     +0.004  0         0/0    17,427
+   08   Pin order, leaf-ordered chains  tree       +0.022  0.0     +0.015  n/a       n/a    16,748
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========
