@@ -83,19 +83,23 @@ $(BUILD)/route.done: $(BUILD)/grt.done
 # Setup and hold misses on the routed database are mended by swapping cells
 # between Vt flavours of one footprint, which leaves every wire as it is.
 # The pass count bounds each loop, and a hold swap needs setup room on its
-# pin so that it cannot open a setup miss.
+# pin so that it cannot open a setup miss. A driver still over its slew limit
+# then gets the next stronger size, and only its nets are routed again.
 ECO_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_ECO_PASSES=4 \
                 TDEC_SETUP_MARGIN=5 \
                 TDEC_HOLD_MARGIN=3 \
-                TDEC_HOLD_SETUP_ROOM=50
+                TDEC_HOLD_SETUP_ROOM=50 \
+                MIN_CLK_ROUTING_LAYER=M4
 
-$(BUILD)/eco.inputs: $(BACKEND_FLOW)/eco.tcl FORCE
+$(BUILD)/eco.inputs: $(BACKEND_FLOW)/eco.tcl $(BACKEND_FLOW)/eco_route.tcl $(BACKEND_FLOW)/eco_util.tcl \
+                     $(BACKEND_FLOW)/global_route.tcl FORCE
 	$(call hashes_with,$(ECO_SETTINGS))
 
 $(BUILD)/eco.done: $(BUILD)/route.done $(BUILD)/eco.inputs
 	$(ECO_SETTINGS) TDEC_ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_SETTINGS) TDEC_ECO_STEP=swap $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	touch $@
 
 # ------------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # LVT, RVT and SLVT flavours of the same cell. The flavours share their
 # footprint and pin shapes, so no wire changes and the extracted parasitics
 # stay valid. The stage reads the routed and filled database, which the route
-# stage leaves as it is, and writes 5_route.odb for the final stage, so it can
+# stage leaves as it is, and writes 5_4_swap.odb for eco_route.tcl, so it can
 # run again on the same input. It runs twice. With TDEC_ECO_STEP=extract it
 # only extracts the parasitics, because extraction drops the router's patches
 # from the database, which must then not be written. With TDEC_ECO_STEP=swap
@@ -14,6 +14,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(TDEC_FLOW_DIR)/clock_tree_util.tcl
+source $::env(TDEC_FLOW_DIR)/eco_util.tcl
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -92,22 +93,6 @@ for {set pass 0} {$pass < $::env(TDEC_ECO_PASSES)} {incr pass} {
 # ------------------------------------------------------------------------------
 # Slew: faster drivers of pins over their limit
 # ------------------------------------------------------------------------------
-proc slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  return [dict keys $drivers]
-}
-
 set candidate_names {}
 foreach entry $candidates {
   dict set candidate_names [[lindex $entry 0] getName] [lindex $entry 1]
@@ -149,5 +134,5 @@ puts "ECO: [llength [slew_drivers]] drivers of pins over their slew limit remain
 puts "Timing after the ECO"
 report_timing_summary
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_swap.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_swap.sdc
