@@ -8,11 +8,12 @@ configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
 
-Every figure below comes from run 07 (run record "Run 07: Full Build and
-Sign-off from a Clean Clone", commit f54c4ab) unless a table says otherwise.
-The release run will replace them. The insertion figures come from the clock
-report (``make reports``). ``make views`` writes the views, the reference
-arrivals and the model figures from the final database.
+Every figure below comes from run 09, the release build (run record "Run 09:
+Release 1.0 Build", built from the release commit), unless a table says
+otherwise. The insertion and skew figures come from section 3 of the
+Tweed-TDEC Trace Decoder: Clock, Gray-Bus and Vt Report, which ``make reports``
+writes from the final database. ``make views`` writes the views, the reference
+arrivals and the model figures from the same database.
 
 1 Outline and Layers
 ====================
@@ -40,10 +41,50 @@ The outline and the use of each layer are given below.
 The block uses M1 to M8 over its whole outline, so the chip must place no
 shape of its own over the block on those layers. On M9 the block has only its
 supply straps, which are the pins that the chip's bumps land on. The chip must
-place no other M9 shape over the block. The position of every signal pin is
-listed in the document Pin Orders, which is generated from the final database
-(``make pin-order``) and is the order agreed with the PHY and capture-buffer
-owners.
+place no other M9 shape over the block.
+
+The signal pins are placed by interface in bus-bit order, each on a routing
+track, and the pins of a group are spread evenly over its span at a whole
+number of tracks. The flow refuses a pitch under two routing tracks (0.096 um
+on M4 and M5), because the neighbour's router must reach every pin on its own
+track and keep a free track between two pins for its via and line-end
+spacing. The groups of run 09 are given below, with their order from south to
+north or from west to east. Their pitches are far above that minimum.
+
+.. table:: Pin groups
+
+   ====================  ====================  ==========================================  =============
+   Group                 Edge                  Order                                       Pitch (um)
+   ====================  ====================  ==========================================  =============
+   Lane N                West, over lane N's   ``laneN_header`` bits 0 and 1,              0.672
+                         buffer                ``laneN_data`` bits 0 to 15, ``rx_clkN``,
+                                               ``laneN_data`` bits 16 to 31,
+                                               ``laneN_valid``, ``rx_rst_nN``
+   Record stream         East, southern two    ``rec_tdata`` bits 0 to 63,                 0.672
+                         thirds                ``rec_tkeep`` bits 0 to 15,
+                                               ``rec_tuser`` bits 0 to 7, ``rec_tlast``,
+                                               ``rec_tvalid``, ``rec_tready``,
+                                               ``rec_tdata`` bits 64 to 127
+   Configuration stream  East, northern third  ``cfg_tdata`` bits 0 to 63, ``cfg_tlast``,  0.768
+                                               ``cfg_tvalid``, ``cfg_tready``
+   Core clock and reset  North, middle         ``core_clk``, ``core_rst_n``                0.960
+   Test                  South                 Chains 8 to 11, then chains 0 to 7 in       2.496 or more
+                                               eighths of the edge, with ``scan_en`` and
+                                               ``test_mode`` before chain 4
+   ====================  ====================  ==========================================  =============
+
+``rx_clkN`` stands in the middle of its lane with two free slots on each side
+(2.016 um to the nearest data pin), so the clock wire from the PHY has free
+tracks beside it. ``core_clk`` has two free slots on its west side and one
+between it and ``core_rst_n``. The handshake pins stand in the middle of the
+record group because ``rec_tready`` is not registered and enables both output
+registers. The core chains shift eight strips of equal flop count, ordered
+from west to east, and the ``scan_in`` and ``scan_out`` pins of each chain
+stand on the south edge under its own strip. The lane chains lie in the west
+strip and share its eighth of the edge. The north and south pins keep clear
+of the core grid's M5 straps. The position of every signal pin is listed in
+the document Pin Orders, which is generated from the final database
+(``make pin-order``).
 
 2 Supply
 ========
@@ -62,18 +103,19 @@ apart and the rows about 40 um.
    ====  =====  ============================================  ===================
 
 Each bump's pad must be at least 16 um wide and land on one M9 strap of its
-rail. With this plan the sign-off's static analysis gave a drop of 2.16% on
-VDD and 2.11% on VSS, against the specification's limit of 3% for each rail.
-That figure rests on the following:
+rail. With this plan the static analysis of the run 09 sign-off gave a drop
+of 2.17% (15.2 mV) on VDD and 2.11% (14.8 mV) on VSS, against the
+specification's limit of 3% for each rail. Both worst points lie at lane
+buffers near the west edge. The figure rests on the following:
 
 * Each pad feeds its strap at three points 6 um apart (at the row and 6 um
   either side), which stand for the bump as an ideal source at the nominal
   supply.
 * The power is that of the final netlist on the testbench's sustained
-  workload in the ``func`` mode at the typical corner, 73.1 mW. It uses the
-  typical-only SRAM views and the specification's macro power estimates (2.0
-  mW for each 256x64, 1.5 mW for each 128x64 and each two-clock 64x64), so it
-  is an estimate.
+  workload in the ``func`` mode at the typical corner, 73.1 mW in run 09. It
+  uses the typical-only SRAM views and the specification's macro power
+  estimates (2.0 mW for each 256x64, 1.5 mW for each 128x64 and each
+  two-clock 64x64), so it is an estimate.
 * The drop of the bumps, the package and the chip's own grid up to the bumps
   is not included.
 
@@ -87,8 +129,9 @@ in what the chip's limit leaves.
 The core clock and the four lane clocks are asynchronous to each other. Each
 is balanced inside the block. Insertion delay is counted from the clock pin
 with the constraints' driving cell (``BUFx4_ASAP7_75t_R``) in front of it and
-5% OCV, late for the latest register and early for the earliest. The figures
-at the block's sinks are given below.
+5% OCV, late for the latest sink and early for the earliest. The sinks are the
+clock pins of the registers and the SRAMs, and the latest sink of every clock
+is an SRAM clock pin. The figures of run 09 are given below.
 
 .. table:: Clock insertion at the sinks
 
@@ -96,16 +139,16 @@ at the block's sinks are given below.
    Clock      Corner  Earliest  Latest  Skew   Reference register
                       (ps)      (ps)    (ps)   late / early (ps)
    =========  ======  ========  ======  =====  ===================
-   core_clk   SS      239.2     324.1   50.7   295.6 / 258.9
-   rx_clk0    SS      54.5      75.1    11.2   65.5 / 55.8
-   rx_clk1    SS      63.1      91.3    17.9   75.7 / 64.9
-   rx_clk2    SS      55.1      78.2    13.7   65.9 / 56.2
-   rx_clk3    SS      55.3      76.2    11.4   66.0 / 56.2
-   core_clk   FF      155.5     227.7   50.7   193.3 / 169.6
-   rx_clk0    FF      34.2      46.7    7.0    41.3 / 35.6
-   rx_clk1    FF      39.2      58.1    13.0   47.3 / 41.2
-   rx_clk2    FF      34.2      49.2    9.7    41.1 / 35.3
-   rx_clk3    FF      34.5      47.3    7.4    41.2 / 35.5
+   core_clk   SS      208.0     309.8   72.8   274.0 / 239.0
+   rx_clk0    SS      53.1      74.6    12.5   63.4 / 54.0
+   rx_clk1    SS      52.7      74.1    12.2   62.9 / 53.5
+   rx_clk2    SS      55.6      75.4    10.5   66.0 / 56.3
+   rx_clk3    SS      53.5      74.4    11.5   63.7 / 54.2
+   core_clk   FF      137.5     209.7   53.1   179.1 / 156.7
+   rx_clk0    FF      33.0      46.8    8.8    39.7 / 34.2
+   rx_clk1    FF      33.1      46.6    8.3    39.3 / 33.9
+   rx_clk2    FF      34.5      46.5    6.7    41.4 / 35.6
+   rx_clk3    FF      33.8      46.6    7.4    40.0 / 34.5
    =========  ======  ========  ======  =====  ===================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for every
@@ -113,7 +156,7 @@ clock. The neighbours balance their port registers to the block's reference
 register of each clock, the register whose arrival at that corner lies
 nearest the mean arrival of the clock's registers. The port budgets of
 section 4 count from its arrival. The reference registers of the ``shift``
-mode differ slightly (``core_clk`` 298.4 / 260.6 ps at SS, since the clock
+mode differ slightly (``core_clk`` 275.5 / 240.8 ps at SS, since the clock
 gates are forced on) and are listed in its constraints files. The timing
 models of section 7 hold the tree from the clock pin without the driving
 cell, so the chip adds its own clock driver there.
@@ -181,26 +224,27 @@ uncertainty and the budget outside.
    ==========================================  ======  =====  =======  ======  ====  ======
    Ports                                       Corner  Model  Arrival  Inside  Room  Margin
    ==========================================  ======  =====  =======  ======  ====  ======
-   ``laneN_data``, setup (worst lane 1)        SS      101.5  63.2     164.7   1040  875.3
-   ``laneN_header``, setup (worst lane 2)      SS      99.9   55.8     155.7   1040  884.3
-   ``laneN_valid``, setup (worst lane 3)       SS      122.8  55.6     178.3   1040  861.7
-   ``cfg_tdata``, ``cfg_tlast``,               SS      -34.0  257.1    223.1   585   361.9
+   ``laneN_data``, setup (worst lane 0)        SS      110.5  55.0     165.5   1040  874.5
+   ``laneN_header``, setup (worst lane 1)      SS      103.3  54.2     157.5   1040  882.5
+   ``laneN_valid``, setup (worst lane 0)       SS      135.4  55.0     190.4   1040  849.6
+   ``cfg_tdata``, ``cfg_tlast``,               SS      1.6    237.1    238.6   585   346.4
    ``cfg_tvalid``, setup
-   ``rec_tready``, setup                       SS      298.8  257.1    555.8   660   104.2
-   ``cfg_tready``, clock to output             SS      546.9  257.1    289.8   585   295.2
-   ``rec_*`` outputs, clock to output          SS      450.4  257.1    193.3   660   466.7
-   ``laneN_data``, setup (worst lane 2)        FF      40.9   35.8     76.7    1040  963.3
-   ``laneN_header``, setup (worst lane 2)      FF      36.0   35.8     71.8    1040  968.2
-   ``laneN_valid``, setup (worst lane 3)       FF      47.1   35.8     83.0    1040  957.0
-   ``cfg_tdata``, ``cfg_tlast``,               FF      -63.6  174.2    110.6   585   474.4
+   ``rec_tready``, setup                       SS      328.0  237.1    565.1   660   94.9
+   ``cfg_tready``, clock to output             SS      568.1  237.1    331.1   585   253.9
+   ``rec_*`` outputs, clock to output          SS      439.6  237.1    202.6   660   457.4
+   ``laneN_data``, setup (worst lane 0)        FF      42.1   35.1     77.2    1040  962.8
+   ``laneN_header``, setup (worst lane 1)      FF      38.2   34.7     72.8    1040  967.2
+   ``laneN_valid``, setup (worst lane 0)       FF      53.6   35.1     88.7    1040  951.3
+   ``cfg_tdata``, ``cfg_tlast``,               FF      -51.2  160.9    109.7   585   475.3
    ``cfg_tvalid``, setup
-   ``rec_tready``, setup                       FF      151.1  174.2    325.3   660   334.7
-   ``cfg_tready``, clock to output             FF      333.7  174.2    159.5   585   425.5
-   ``rec_*`` outputs, clock to output          FF      270.6  174.2    96.5    660   563.5
+   ``rec_tready``, setup                       FF      139.2  160.9    300.1   660   359.9
+   ``cfg_tready``, clock to output             FF      355.6  160.9    194.7   585   390.3
+   ``rec_*`` outputs, clock to output          FF      262.1  160.9    101.2   660   558.8
    ==========================================  ======  =====  =======  ======  ====  ======
 
-Every group has room left at both corners. The least is at ``rec_tready``,
-whose path to the load enables has 104 ps to spare at SS in the model.
+In run 09 every group has room left at both corners. The least is at
+``rec_tready``, whose path to the load enables has 95 ps to spare at SS in
+the model.
 
 The models hold neither the 5% OCV derate nor the constraints' driving cell,
 so their times are shorter than those of the sign-off by a few percent. The
@@ -243,8 +287,10 @@ and the lane's ``rx_clkN`` must run while a reset is asserted.
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
 100 MHz, the clock gates are forced on and the reset synchronizers are
 bypassed, so each reset port is an ordinary input of its domain. In
-functional use both ports must be held at 0. The chains of run 07 are given
-below (``scan_chains.txt`` beside the placed database).
+functional use both ports must be held at 0. The chains are restitched by
+clock leaf after the clock tree is built, and the flow lists them in
+``scan_chains.txt`` beside its final results. The chains of run 09 are given
+below.
 
 .. table:: Scan chains
 
@@ -267,8 +313,8 @@ an asynchronous reset and are on no chain.
 database, after ``make final``. None of them is committed. It runs one
 OpenROAD session for the constraints and one for the model of each mode and
 corner, one for the abstract, and then the read-back of section 7.5, and it
-fails when any of them fails. On the run 07 database it took 20 minutes with
-one thread for each session.
+fails when any of them fails. On the run 09 database it took about 12
+minutes.
 
 .. table:: Hand-off views
 
@@ -349,9 +395,11 @@ straps.
 The GDS is the final stage's stream of the database. The kit's SRAM views
 have no layout, so ``fakeram_256x64`` (4 instances), ``fakeram7_128x64`` (3)
 and ``fakeregfile_64x64`` (4) are empty cells in it. Chip assembly must
-replace them with the SRAMs' layouts before the chip's DRC and LVS. A read of
-the run 07 GDS with KLayout found the top cell ``tweed_tdec`` at 200.448 x
-160.380 um and those three cells without a shape.
+replace them with the SRAMs' layouts before the chip's DRC and LVS. The view
+of run 09 is a byte-for-byte copy of the final GDS that its sign-off checked.
+That check found no cell, wire, via or pin of the database missing from the
+GDS and took the three SRAM cells as black boxes without layout. Run 09 has
+no separate KLayout read of the view.
 
 7.5 Read-back
 -------------
@@ -370,19 +418,21 @@ sessions of its own and writes ``check.log``:
   are counted by kind, and every port with a budget, other than those held by
   case analysis, must have its setup or clock-to-output arc.
 
-On the run 07 database every part passed. The log reads, in part::
+On the run 09 database every part passed for both modes at both corners.
+The log reads, in part::
 
    Abstract      398 signal pins checked against the database (direction, layer, box)
                  supply pins VDD 18 and VSS 18 M9 straps, obstructions on M1 M2 M3 M4 M5 M6 M7 M8
    Timing views of mode func at the slow corner
-   Netlist       88845 instances, 398 ports
+   Netlist       86171 instances, 398 ports
    Constraints   tweed_tdec_func_slow.sdc read without a warning, 5 clocks
    Parasitics    tweed_tdec.spef read without a warning
    Port slacks   393 ports, setup and hold as with the source constraints (largest difference 0.000 ps)
    Model         tweed_tdec_func_slow.lib, 398 ports, 622 arc sets: hold 219, setup 224,
                  combinational 2, Reg Clk to Q 167, min clock tree path 5, max clock tree path 5
 
-The ``shift`` models have 637 arc sets. Given the same views with the pin of
-``rec_tdata[5]`` taken out of the abstract, the read-back reported ``FAIL:
-port rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
-code.
+The ``shift`` models of run 09 have 637 arc sets. The same read-back was
+tried on a faulty view only with the views of run 07. With the pin of
+``rec_tdata[5]`` taken out of that abstract, it reported ``FAIL: port
+rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
+code. That test was not repeated on the views of run 09.
