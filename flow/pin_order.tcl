@@ -44,6 +44,11 @@ puts $out "The tables below give every signal pin of \`\`tweed_tdec\`\` in order
 puts $out "edge, from south to north on the west and east edges and from west to east on"
 puts $out "the south and north edges. Positions are the pin centres in um from the die's"
 puts $out "lower left corner."
+puts $out ""
+puts $out "The order is the block's proposal to the owners of the lane PHYs, the capture"
+puts $out "buffer and the host link, as flow/pin_place.tcl places it. No agreement with"
+puts $out "them is recorded. Every bus keeps its bits in order within its interface, and"
+puts $out "the pitches and free tracks are given in the integration notes (section 1)."
 set section 0
 foreach edge {west east north south} {
   incr section

@@ -9,6 +9,8 @@ synthesized or placed cell area with macros. DRC is the router's marker count,
 followed for a run with a sign-off by the markers of the DRC deck in the
 windows that it checked. Run 05 onward take WNS, TNS and hold from sign-off
 where it ran, over both modes, and otherwise from the flow's own extraction.
+Run 08 stopped after the clock tree, so its figures are the tree step's
+estimates.
 
 The RTL is frozen at commit d20bf17 from run 07 on. Runs 05 to 07 changed only
 constraints, flow scripts and the power grid, and a later RTL change needs a
@@ -27,4 +29,5 @@ reason from a report, a review or a failing test.
    06   Leaf buffers for SRAM clocks    GDS        +0.005  0.0     -0.003  0         0      n/a
    07   Full build and sign-off         sign-off   +0.018  0.0     +0.004  0         0/0    17,427
    08   Pin order, leaf-ordered chains  tree       +0.022  0.0     +0.015  n/a       n/a    16,748
+   09   Release 1.0 build               sign-off   +0.008  0.0     +0.007  0         0/0    17,153
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========

@@ -9,69 +9,114 @@ AXI4-Stream. Register accesses and code-map loads arrive in band on a 64-bit
 AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 at an 800 MHz core
 clock, with 11 SRAM macros.
 
-![Routed layout of run 07: SRAM macros with their pins facing the logic, lane buffers in a column on the west edge, code-map banks back to back at the centre, M9 supply straps over the whole block](doc/images/routed.png)
+![Final layout of release 1.0, cells coloured by unit](doc/images/layout.png)
 
-*Routed layout of run 07, from the flow's final report (`make final`), scaled to 600 pixels and 64 colours with ImageMagick. The vertical bars are the M9 supply straps. The placed units, one colour each, are in doc/images/placed.png (`make picture`, run 03).*
+*Final layout of release 1.0 (run 09), cells coloured by unit, from
+`make picture`. Dark grey: SRAM macros (lane buffers in the western column,
+code-map banks back to back at the centre, return stacks north and south of
+them). Blue: lanes. Cyan: deskew. Green: parser. Red, orange and purple: walk
+engines 0, 1 and 2. Brown: code-map crossbar. Pink: bank registers. Olive:
+formatter. Mid grey: configuration. Light grey: logic gates, whose unit flat
+synthesis does not keep, and the clock, repair and hold buffers.*
 
 ## Status
 
-Run 07 rebuilt the design with `make signoff` from an empty build folder in a
-clean clone and ran every check of the sign-off. The sign-off ended with
-**SIGNOFF PASS**: 27 checks passed, and lock, frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge. The clone had no copy of the
-locked limits beside it, so lock was run on its own in this checkout and
-passed. ASAP7 has no antenna rules, and record wrote runs/signoff.csv in that
-run. The project's clock, Gray-bus, Vt and utilization reports, the
-four-state simulation and the scan shift simulation passed on the same final
-database within the same `make signoff`, which exited without error. The
-hand-off views were then built from it with `make views`. The DRC deck ran on 72 of the die's 357 windows, as the sign-off
-draws them. Nothing stands in signoff/pending. The RTL is frozen at commit d20bf17, the last that changed rtl/ or
-models/, and later changes need a reason from a report, a review or a
-failing test.
+Release 1.0 is the commit that carries this README. Its build, run 09, ran
+the flow of commit a800178, which later commits change only in documents,
+in a clean clone laid out as CI's, with the locked limits beside it and an
+empty build folder, and `make signoff SIGNOFF_ARGS=--release` ended with **SIGNOFF PASS**:
+29 checks passed, lock was judged against the locked limits and record
+against runs/signoff.csv, and frozen, antenna, rebuilt, levels and faults had
+nothing to judge (ASAP7 has no antenna rules, and the block has no ECO
+configuration, hardened level or planted fault). The project's clock,
+Gray-bus, Vt and utilization reports, the four-state, scan shift and formal
+runs passed in the same `make signoff`, and `make views` built the hand-off
+views and read every one back. Nothing stands in signoff/pending. The sign-off
+refuses `--release` and `--record` in one run, so runs/signoff.csv was
+written by run 09's first pass, which failed one slew check that the ECO stage
+then mended (runs/, run 09, section 3). The RTL is frozen at commit d20bf17.
 
-The table gives each target against run 07 (commit f54c4ab, records in
-runs/) unless the row names another source.
+The DRC deck ran on 72 of the die's 357 windows, as the sign-off draws them.
+Timing, power and IR drop rest on typical-only SRAM views with a 10% derate
+and are estimates. The SRAM cells of the GDS are empty, and chip assembly
+must replace them.
+
+## Targets
+
+The table gives each target against run 09 (release 1.0, records in runs/).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Parser cycles per 128-bit word | at most 1.6 | 1.000 | `+test=workload`, sign-off bench |
-| Walk cycles per block, slowest engine | at most 1.0 | 1.000 | `+test=workload`, sign-off bench (run 02) |
+| Walk cycles per block, slowest engine | at most 1.0 | 1.000 | `+test=workload`, sign-off bench |
 | Testbench runs on RTL and final netlist | all pass | 12 of 12; 24 of 24 gate-level | sign-off bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | sign-off mutants |
-| Line / branch coverage | 90% / 90% | 99.1% / 98.0% | sign-off coverage, also in CI |
-| Setup, both modes, SS | WNS at least 0 | +17.5 ps worst (func, SS) | sign-off slack |
-| Hold, both modes, all corners | WNS at least 0 | +4.4 ps worst (FF) | sign-off slack |
-| core_clk insertion, skew at SS | 350 ps, 80 ps | 324.1 ps, 50.7 ps | flow/report_clocks.tcl |
-| core_clk insertion, skew at FF | 350 ps, 80 ps | 227.7 ps, 50.7 ps | flow/report_clocks.tcl |
-| rx_clk insertion, skew | 350 ps, 80 ps | at most 91.3 ps, 17.9 ps (SS) | flow/report_clocks.tcl |
-| Gray bus delay, spread | 1.0 ns, 200 ps | at most 104.4 ps, 28.1 ps (SS); 52.9 ps, 15.3 ps (FF) | flow/report_gray.tcl |
-| SLVT share | at most 35% | 8.1% (7,205 cells) | flow/report_vt.tcl |
-| Outline, starting utilization | 1.25:1 at 54% | 200.448 x 160.380 um die, 53.85% | flow/check_floorplan.tcl |
-| Static IR drop, VDD / VSS | 3% each | 2.16% / 2.11% | sign-off ir, bump plan of the specification |
-| Power on the workload | none | 73.1 mW | sign-off power, estimate (typical-only SRAM views) |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
+| Line / branch coverage | 90% / 90% | 99.1% / 98.3% | sign-off coverage, also in CI |
+| Setup, both modes, SS | WNS at least 0 | +8.3 ps (func), +771.2 ps (shift) | sign-off slack |
+| Hold, both modes, all corners | WNS at least 0 | +7.0 ps (FF, both modes) | sign-off slack |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | 309.8 ps, 72.8 ps | doc/reports.rst |
+| core_clk insertion, skew at FF | 350 ps, 80 ps | 209.7 ps, 53.1 ps | doc/reports.rst |
+| rx_clk insertion, skew | 350 ps, 80 ps | at most 75.4 ps, 12.5 ps (SS) | doc/reports.rst |
+| Gray bus delay, spread | 1.0 ns, 200 ps | at most 206.6 ps, 124.7 ps (SS); 90.5 ps, 47.3 ps (FF) | doc/reports.rst |
+| SLVT share | at most 35% | 8.4% | doc/reports.rst |
+| Outline, starting utilization | 1.25:1 at 54% | 200.448 x 160.380 um die (32,148 um2), 54% | locked goal, flow/check_floorplan.tcl |
+| Static IR drop, VDD / VSS | 3% each | 2.17% / 2.11% | sign-off ir, bump plan of the specification |
+| Power on the workload | none | 73.1 mW | sign-off power, estimate |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | flow logs |
 | DRC, LVS | clean | clean (DRC on 72 of 357 windows) | sign-off drc, lvs |
 | Slew, capacitance, fanout | within limits | within limits | sign-off electrical |
+| Clock-pin slew at typical | 60 ps | 42.8 ps | sign-off clocks |
 | Scan shift, twelve chains | all deliver | 12 of 12 chains | tests/scan (`make scan`) |
 | Four-state reset | no unknown control output | pass, with and without traffic | tests/fourstate (`make fourstate`) |
-| Cells | about 50,000 planned | 86,014 after synthesis | sign-off size |
+| Cells | about 50,000 planned | 86,014 after synthesis, 86,160 placed | sign-off size |
 
-What is closed: the specification, interface and integration documents with
-the pin orders, the plan review table, the reference model with twelve
-generated cases, the RTL of every unit, the testbench with twelve runs, the
-four-state reset simulation, the elaboration check of the engine count,
-constraints for both modes, the flow to GDS with scan stitching, clock trees,
-ECO stage and hand-off views, the floorplan and placement checks, and the
-early sign-off in CI, and the full sign-off of run 07.
+## What is closed and what is open
 
-What is open: the plan's cell estimate and the hold buffers. The design has 86,014 cells against the plan's 50,000
-with three engines (runs 01 and 03), so the block is larger and its clock tree
-longer than the plan assumed. The clock tree step adds about 5,700 hold
-buffers. In run 05 its repair log named a scan input at 558 of the 598
-endpoints that it printed, because the chains are stitched by location before
-the tree is built and a hop between two leaves carries their skew. The
-timing figures rest on typical-only SRAM views with a 10% derate and are
-estimates, as are power and IR drop.
+Closed: the specification, interface and integration documents, the pin
+orders and the clock and Gray-bus report generated from the release build,
+the plan review tables, the reference model with twelve generated cases, the
+RTL of every unit, the testbench with twelve runs (test mode, the lane-reset
+spacing and re-resets at the earliest legal time among them), the formal
+proofs, the four-state, scan and elaboration checks, constraints for both
+modes, the flow to GDS with pins placed by interface, scan chains restitched
+by clock leaf after the tree, the Vt-swap and resize ECO stage, the
+standalone hand-off views with their read-back, the placement checks and the
+early sign-off in CI, and the release sign-off of run 09.
+
+Open, and left as they are:
+
+* The design has 86,014 cells against the plan's 50,000 with three engines
+  (runs 01 and 03), so the block and its clock tree are larger than the plan
+  assumed.
+* The tree step still adds 3,172 hold buffers (5,721 in run 07). Most serve
+  the 15 ps hold margin on scan hops inside one leaf, whose slack before
+  repair lies between 0 and 15 ps (run 08).
+* Setup at SS keeps +8.3 ps, on the walk engines' next-address paths, whose
+  capture registers sit 35 to 47 ps early (runs/, run 09, section 6).
+* core_clk skew at SS is 72.8 ps against 80 ps, and the worst Gray-bus spread
+  124.7 ps against 200 ps (lane 2's write pointer).
+* OpenSTA in the installed OpenROAD disables an ASAP7 ICG cell's default CLK
+  to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
+  1 and carrying only the falling edge, is in force. In shift mode the
+  placement check therefore holds test_mode at 1 on every load except the
+  clock gates' SE pins, which times the gated registers with no endpoint
+  excused, and the shift timing models are written with test_mode free.
+* Mutant 21 (a formatter slot bit) survives the bench. formal/ proves it
+  equivalent to the design with abc pdr and aigsmt z3 (`make formal`), while
+  the sign-off's own proof on the flat block does not finish.
+* CI takes about 35 minutes against an aim of 20. A clean-clone run of
+  b20d0ea took 34.7 minutes and failed the floorplan check that 8b2edf8 then
+  mended. Synthesis, floorplan and placement take 29 of those minutes in
+  series.
+* The pin order is the block's proposal; no agreement with the PHY,
+  capture-buffer or host-link owners is recorded.
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, SBY with Z3 and ABC, Verilator 5, Icarus Verilog, KLayout and
+Python 3. Only the ASAP7 kit is used.
 
 ## Layout of the repository
 
@@ -81,34 +126,29 @@ estimates, as are power and IR drop.
 | models/ | Simulation models of the three SRAM macros |
 | model/ | Reference model and the generator of tests/cases/ |
 | tb/ | Self-checking top-level testbench |
+| formal/ | SBY proofs of the formatter survivor's equivalence and of the register flags |
 | tests/cases/ | Generated test cases (lane words, commands, expected records) |
 | tests/fourstate/, tests/scan/, tests/elaboration/ | Four-state reset simulation, scan shift simulation, engine-count elaboration check |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's own variant of `func` |
 | flow/ | OpenROAD-flow-scripts configuration and the project's own Tcl hooks |
 | signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification, interface, plan review |
+| doc/ | Specification, interface, plan review, integration notes, pin orders, clock and Gray-bus report |
 | runs/ | Table and records of the runs that decided something |
-
-## Tools
-
-The project needs the installed `signoff` command (the sign-off), OpenROAD
-with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-checks and case freshness, the elaboration and four-state checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff run --early` on the placed database. It ends with a line `N passed, N failed` and takes about 45 minutes from a clean checkout, most of it synthesis and placement. |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run took 34.7 minutes. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
-| `make reports` | The clock insertion and skew, Gray-bus, Vt and utilization reports on the final database, each failing where a figure is over its limit |
-| `make signoff` | The whole chain to GDS, `signoff run signoff/tweed_tdec.toml`, the reports, the four-state simulation and the scan shift simulation; it fails at the end if any of them failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
-| `make scan` | The scan shift simulation of the final netlist through all twelve chains (tests/scan/) |
-| `make views` | The hand-off views in build/views/: GDS, abstract LEF, a Liberty timing model for each mode and corner, the final netlist, its SPEF and the constraints |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
+| `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
+| `make signoff` | The whole chain to GDS, `signoff run signoff/tweed_tdec.toml`, the reports, the four-state, scan shift and formal runs; it fails at the end if any of them failed. `SIGNOFF_ARGS` passes options such as `--release --record` |
+| `make views` | The hand-off views in build/views/: GDS, abstract LEF, standalone SDC and a Liberty model for each mode and corner, final netlist and SPEF, then reads every view back into check.log and fails if one does not match the database |
+| `make scan`, `make fourstate`, `make formal`, `make elaboration` | The scan shift simulation through all twelve chains, the four-state reset simulation, the SBY proofs, and the engine-count elaboration check |
+| `make flow-paths` | The five worst setup paths at SS under the flow's own constraints |
+| `make pin-order` | doc/pin_order.rst from the final database |
+| `make picture` | doc/images/layout.png from the final database |
 | `make cases` | Regenerates tests/cases/ from the reference model |
-| `make fourstate`, `make elaboration` | The four-state reset simulation (Icarus) and the engine-count elaboration check |
-| `make pin-order` | The pin order of each edge from the final database, into doc/pin_order.rst |
-| `make picture` | The placed-layout picture in doc/images/ |
 
 `bash .ci/run` installs the Debian packages the checks use and runs `make ci`.
