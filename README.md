@@ -104,6 +104,19 @@ Open, and left as they are:
 * Mutant 21 (a formatter slot bit) survives the bench. formal/ proves it
   equivalent to the design with abc pdr and aigsmt z3 (`make formal`), while
   the sign-off's own proof on the flat block does not finish.
+* The project's report sessions read the constraints before the parasitics,
+  so the port budgets' reference registers are picked on unannotated timing.
+  On run 09 the flow's view of `rec_tready` to the skid register differed
+  from the sign-off's by at least 3.5 ps (runs/, run 09, section 5).
+* The floorplan check's routing-layer test looks at the wires of the
+  database it reads, and the placed database that CI gives it has none, so
+  it judges only the flow's layer settings. The sign-off's routing check
+  judged the layers of run 09's routed database.
+* The placement check traces the chains of placement. The chains restitched
+  after the tree are built by flow/scan_reorder.tcl to lengths within one
+  flop, and it fails when it cannot close a chain or when a chain would end
+  on a synchronizer's first stage. The scan shift simulation of the final
+  netlist then shifts through all twelve.
 * CI takes about 35 minutes against an aim of 20. A clean-clone run of
   b20d0ea took 34.7 minutes and failed the floorplan check that 8b2edf8 then
   mended. Synthesis, floorplan and placement take 29 of those minutes in
