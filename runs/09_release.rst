@@ -245,4 +245,15 @@ The DRC deck ran on the 72 of the die's 357 windows that the sign-off
 draws, and 27,772 markers in 16 rules that stock blocks also break were not
 judged. The SRAM views are typical only, so every timing, power and IR
 figure that involves a macro is an estimate. The GDS holds the three SRAM
-cells empty. A clean-clone CI of the release commit was not run here.
+cells empty.
+
+9 CI
+====
+
+``.ci/run`` ran on a clean clone of c3e4fc9, which differs from the release
+commit only in the README, with an empty HOME and the machine otherwise idle.
+It took 1,121 s (18.7 minutes) and ended ``12 passed, 0 failed``: the
+function lane was done after 5.0 minutes, synthesis, floorplan and placement
+took 17.0 minutes, and the placement checks and the early sign-off 1.7
+minutes beside each other. The same steps in series took 45.9 minutes on a
+clone of d07415e, and the landing CI of run 07's commit 38.6 minutes.

@@ -117,10 +117,6 @@ Open, and left as they are:
   flop, and it fails when it cannot close a chain or when a chain would end
   on a synchronizer's first stage. The scan shift simulation of the final
   netlist then shifts through all twelve.
-* CI takes about 35 minutes against an aim of 20. A clean-clone run of
-  b20d0ea took 34.7 minutes and failed the floorplan check that 8b2edf8 then
-  mended. Synthesis, floorplan and placement take 29 of those minutes in
-  series.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
 
@@ -152,7 +148,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run took 34.7 minutes. |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of c3e4fc9 took 18.7 minutes with the machine otherwise idle (12 passed, 0 failed), and 34.7 minutes for b20d0ea while a flow build shared the machine. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
