@@ -29,7 +29,7 @@ PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_fac
                     flow/scan_util.tcl flow/supply_connect.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE
-.PHONY: fourstate scan formal
+.PHONY: fourstate scan formal activity
 .PHONY: elaboration picture
 
 synth: $(BUILD)/synth.done
@@ -144,6 +144,9 @@ cases:
 
 fourstate:
 	tests/fourstate/run.sh
+
+activity:
+	tests/activity/run.sh
 
 elaboration:
 	tests/elaboration/run.sh

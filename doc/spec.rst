@@ -31,24 +31,24 @@ single-port banks in every cycle and add no block a cycle.
 
 .. table:: Units
 
-   =====================  =======  ======================================================
-   Module                 Copies   Function
-   =====================  =======  ======================================================
-   ``tdec_lane``          4        Input registers, idle drop, pointers, reset handshake
-   ``tdec_lane_buffer``   4        Wrapper of ``fakeregfile_64x64`` (two clocks, 64 x 64)
-   ``tdec_deskew``        1        Marker search, lock-step read, later-marker check
-   ``tdec_parser``        1        Up to two packets a cycle from a 256-bit window
-   ``tdec_hart_queue``    ENGINES  Packet queues of an engine's four harts
-   ``tdec_walk_engine``   ENGINES  Four interleaved harts, one code-map lookup a cycle
-   ``tdec_return_stack``  ENGINES  Wrapper of ``fakeram7_128x64``, top entries in flops
-   ``tdec_codemap_xbar``  1        Bank arbitration, request and response crossbars
-   ``tdec_codemap_bank``  4        Wrapper of ``fakeram_256x64`` with its output register
-   ``tdec_formatter``     1        Packs record groups into beats on ``rec_*``
-   ``tdec_config``        1        Commands, registers, code-map writes, responses
-   ``tdec_sync``          many     Synchronizer of a Gray bus, a toggle or a level
-   ``tdec_reset_sync``    5        Reset synchronizer, bypassed in test mode
-   ``tdec_clock_gate``    ENGINES  Wrapper of the ASAP7 integrated clock gate
-   =====================  =======  ======================================================
+   =====================  ===========  ======================================================
+   Module                 Copies       Function
+   =====================  ===========  ======================================================
+   ``tdec_lane``          4            Input registers, idle drop, pointers, reset handshake
+   ``tdec_lane_buffer``   4            Wrapper of ``fakeregfile_64x64`` (two clocks, 64 x 64)
+   ``tdec_deskew``        1            Marker search, lock-step read, later-marker check
+   ``tdec_parser``        1            Up to two packets a cycle from a 256-bit window
+   ``tdec_hart_queue``    ENGINES      Packet queues of an engine's four harts
+   ``tdec_walk_engine``   ENGINES      Four interleaved harts, one code-map lookup a cycle
+   ``tdec_return_stack``  ENGINES      Wrapper of ``fakeram7_128x64``, top entries in flops
+   ``tdec_codemap_xbar``  1            Bank arbitration, request and response crossbars
+   ``tdec_codemap_bank``  4            Wrapper of ``fakeram_256x64`` with its output register
+   ``tdec_formatter``     1            Packs record groups into beats on ``rec_*``
+   ``tdec_config``        1            Commands, registers, code-map writes, responses
+   ``tdec_sync``          many         Synchronizer of a Gray bus, a toggle or a level
+   ``tdec_reset_sync``    5            Reset synchronizer, bypassed in test mode
+   ``tdec_clock_gate``    2 x ENGINES  Wrapper of the ASAP7 integrated clock gate
+   =====================  ===========  ======================================================
 
 2 Lane Buffers
 ==============
@@ -176,11 +176,12 @@ a packet are ignored.
 ---------------
 
 Each hart has a queue of 4 packets. The parser writes up to two packets a cycle
-to the queues. A packet keeps its place in the queue until its walk ends, so
-the packet being walked counts towards the four. A packet for a full queue is dropped, the DROPS register counts
-it, and an overflow mark is put on the last packet in that queue. After the
-engine has finished the marked packet it sends an error record (overflow) in
-the hart's next slot, and the hart goes out of sync. Further drops while the
+to the queues. The entries run on their engine's entry gate (section 5.7). A
+packet keeps its place in the queue until its walk ends, so the packet being
+walked counts towards the four. A packet for a full queue is dropped, the
+DROPS register counts it, and an overflow mark is put on the last packet in
+that queue. After the engine has finished the marked packet it sends an error
+record (overflow) in the hart's next slot, and the hart goes out of sync. Further drops while the
 last packet already carries the mark send no further record.
 
 5.4 Loss marks
@@ -212,15 +213,40 @@ stage N as taken. Otherwise it is treated as a lost arbitration: the hart keeps
 its state and the lookup repeats in its next slot. An engine
 therefore never stalls its pipeline, and no record is lost or repeated.
 
-5.7 Clock gate
---------------
+5.7 Clock gates
+---------------
 
-Each engine, with its hart queues and return stack, runs on its own gated
-clock. The gate is enabled while the core reset is asserted, while any of its
+Each engine has two clock gates, both driven from ``core_clk`` and
+listed below.
+
+.. table:: Clock gates of engine N
+
+   ==============================  ==============================================  =============
+   Gate                            Registers                                       Test enable
+   ==============================  ==============================================  =============
+   ``g_engine[N].u_clock_gate``    Every engine register except the queue entries  ``test_mode``
+   ``g_engine[N].u_entry_gate``    The 16 packet entries of the hart queues        ``test_mode``
+   ==============================  ==============================================  =============
+
+The engine gate is enabled while the core reset is asserted, while any of its
 harts has a packet, a mark or a lookup in flight, while its record queue is not
 empty, while a packet or a loss mark for it is arriving, and while a register
 access to it is pending. The reset term makes every gated register see its
-synchronous reset. In test mode the gate is forced on.
+synchronous reset. The SRAM of the engine's return stack is clocked behind
+this gate.
+
+The entry gate is enabled in a cycle in which any entry of the engine's hart
+queues is written, which is the OR of the entries' own write enables. An
+entry is written only when a packet for its hart is accepted, and the engine
+gate is open in every such cycle, so the two gates never disagree about a
+write. Each entry keeps its write enable in its data logic and holds its value
+on a clock edge without a write. The entries have no reset.
+
+In test mode both gates are forced on. The entries then see every clock edge
+and still change only on their write enables, so no register's function
+depends on the entry gate while ``test_mode`` is 1 and ``scan_en`` is 0. The
+entry gate was added in release 1.1 to cut the entries' clock power, which
+was the largest item of the standard cells' power on the workload.
 
 6 Formatter
 ===========
@@ -321,7 +347,9 @@ acknowledge.
 
 There are two modes. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` mode both are 1, every clock runs at 100 MHz, the clock gates are
-forced on, and the reset synchronizers are bypassed. There are twelve chains,
+forced on by ``test_mode``, and the reset synchronizers are bypassed. With
+``test_mode`` at 1 and ``scan_en`` at 0 the registers keep their function,
+because every gated register also holds its enable in its data logic. There are twelve chains,
 eight on ``core_clk`` and one on each lane clock, so no chain mixes clocks. No
 chain ends on a synchronizer's first stage.
 
@@ -375,11 +403,29 @@ beside its lane's pins.
 9.1 Clock trees
 ---------------
 
-A trunk buffer at the die centre drives the three engine clock gates and one
-root buffer for the ungated registers. Each gate is moved to the centre of its
-engine's registers, so that the four ``core_clk`` subtrees start where their
-sinks are, and each subtree is then built by the tree builder with its own
-leaf clusters. The SRAM clock pins are taken off the clock nets before the
+The ``core_clk`` tree has the levels listed below. Every sink has one gate or
+root buffer above its subtree, so the entry gates add a branch at the trunk
+and no level to any path.
+
+.. table:: Levels of the core_clk tree
+
+   =====  ==================================================================  ==================
+   Level  Cells                                                               Placed
+   =====  ==================================================================  ==================
+   0      ``core_clk`` pin                                                    North edge, middle
+   1      Trunk buffer (BUFx24, SLVT)                                         Die centre
+   2      Three engine gates, three entry gates (ICGx5, SLVT), register root  Centre of its sinks
+   3      Subtree of BUFx12 SLVT built by the tree builder, 3 or 4 levels     Leaf clusters
+   4      Registers and SRAM clock pins                                       
+   =====  ==================================================================  ==================
+
+The trunk buffer drives the six gates and one root buffer for the ungated
+registers. Each gate is moved to the centre of the registers it drives, so
+that each ``core_clk`` subtree starts where its sinks are, and each subtree
+is then built by the tree builder with its own leaf clusters. The flow finds
+the gates by their cell and names each subtree after its gate's instance.
+
+The SRAM clock pins are taken off the clock nets before the
 tree is built and hung afterwards on the register tree they belong to. Each
 gets a leaf buffer of its own beside the pin, driven
 from the net above the nearest leaf, so it sits at about the leaf latency
@@ -387,11 +433,23 @@ without a long wire from a shared leaf to the macro edge. A return stack is
 therefore clocked behind its engine's gate and a lane buffer's write clock
 from its lane's tree. Leaf buffers whose slowest sink edge exceeds 50 ps at
 the slow corner are upsized, to keep every clock pin within the 60 ps that
-sign-off allows at the typical corner. The subtrees differ in depth,
-so a subtree whose latest sink is at least one buffer delay earlier than the
-clock's latest sink gets a buffer in front of its gate or root buffer. Tree
-buffers, gates and the trunk are SLVT, which cuts the insertion delay by
-about a seventh against LVT for about 1% of the cells.
+sign-off allows at the typical corner. Tree buffers, gates and the trunk are
+SLVT, which cuts the insertion delay by about a seventh against LVT for about
+1% of the cells.
+
+The subtrees differ in depth. In release 1.0 the three engine subtrees held
+3,330 sinks each and the ungated one 3,280. With the entry gates, an engine
+subtree and an entry subtree hold about 1,660 each, so they can come out one
+buffer level shallower than the ungated subtree. A subtree whose latest sink
+at the slow corner is at least one buffer delay (23 ps) earlier than the
+clock's latest sink gets a BUFx4 in front of its gate or root buffer, up to
+eight rounds. This moves the early subtrees up to the latest one and never
+delays the latest, so the insertion delay stays that of the deepest subtree
+(309.8 ps at SS in release 1.0, against the 350 ps cap). The skew left after
+the balance is within one buffer step between subtrees plus the spread inside
+a subtree, which was at most 65 ps in release 1.0, so it stays within 80 ps.
+Insertion and skew are measured on the final layout at SS and FF by the
+project's clock report.
 
 9.2 Power grid
 --------------

@@ -43,23 +43,29 @@ if {[llength $macro_clock_pins] != 15} {
 }
 
 # ------------------------------------------------------------------------------
-# Engine clock gates
+# Clock gates
 # ------------------------------------------------------------------------------
-# Each engine's gate is moved to the centre of the registers it drives, so
-# that its subtree starts where its sinks are. The RTL's ICGx1 in RVT is too
-# slow at the head of a 3,300-sink subtree and is swapped for a stronger LVT
-# gate of the same function, in SLVT like the tree buffers.
+# Every gate of the RTL sits on the core_clk trunk: one for each engine and
+# one for each engine's hart-queue entries. Each gate is moved to the centre
+# of the registers it drives, so that its subtree starts where its sinks are.
+# The RTL's ICGx1 in RVT is too slow at the head of a subtree of 1,600 or more
+# sinks and is swapped for a stronger gate of the same function, in SLVT like
+# the tree buffers.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-if {[llength $gates] != 3} {
-  error "expected 3 engine clock gates, found [llength $gates]"
+if {![llength $gates]} {
+  error "no clock gates found"
 }
 set gate_master [[ord::get_db] findMaster $::env(TDEC_CLOCK_GATE)]
 foreach inst $gates {
+  set clock_pin [[$inst findITerm CLK] getNet]
+  if {$clock_pin eq "NULL" || [$clock_pin getName] ne "core_clk"} {
+    error "clock gate [$inst getName] is not driven from the core_clk port"
+  }
   $inst swapMaster $gate_master
   set gated [[$inst findITerm GCLK] getNet]
   lassign [load_centre $gated] x y count
@@ -72,10 +78,10 @@ foreach inst $gates {
 # ------------------------------------------------------------------------------
 # core_clk enters in the middle of the north edge. A trunk runs from the pin
 # to one buffer at the die centre, in the channel between the code-map
-# banks, which drives the three engine gates and one more buffer at the
-# centre of the ungated registers. That buffer stands in the ungated branch
-# where the gate stands in each engine's branch, so the four subtrees start
-# at about the same latency.
+# banks, which drives every clock gate and one more buffer at the centre of
+# the ungated registers. That buffer stands in the ungated branch where a
+# gate stands in each gated branch, so all subtrees start at about the same
+# latency.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $microns}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $microns}]
@@ -123,14 +129,16 @@ repair_clock_inverters
 # Left to find the roots itself, the tree builder puts the gates on a macro
 # tree of its own and delays the ungated registers to match, so each subtree
 # is named and their balance rests on the gate and the register buffer
-# above. It cannot find the gated nets by their escaped names, so they are
-# renamed after their engine first.
+# above. It cannot find the gated nets by their escaped names, so each is
+# renamed after its gate's instance first (core_clk_g_engine_0_u_entry_gate
+# for g_engine[0].u_entry_gate).
 set subtrees [list core_clk_registers]
 foreach inst $gates {
-  regexp {g_engine\\?\[(\d+)} [$inst getName] -> engine
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {[./]u_icg$} [$inst getName] {}] _] _]
   set gated [[$inst findITerm GCLK] getNet]
-  $gated rename core_clk_engine$engine
+  $gated rename core_clk_$label
   lappend subtrees [$gated getName]
+  puts "Clock tree: subtree [$gated getName] under [$inst getName]"
 }
 foreach lane {0 1 2 3} {
   lappend subtrees rx_clk$lane

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 set registers_buffer [$block findInst core_clk_registers_root]
-if {[llength $gates] != 3 || $registers_buffer eq "NULL"} {
-  error "the tree session left [llength $gates] engine gates and no register root buffer"
+if {![llength $gates] || $registers_buffer eq "NULL"} {
+  error "the tree session left [llength $gates] clock gates and no register root buffer"
 }
 
 # ------------------------------------------------------------------------------
@@ -91,12 +91,12 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Subtree balance
 # ------------------------------------------------------------------------------
-# The four core_clk subtrees are built apart, so each has the depth that its
-# own sinks need, and their latencies differed by up to 50 ps in the first
-# routed run. A subtree gets a buffer in front of its gate or root buffer
-# while its latest sink stays at least one buffer delay below the latest
-# sink of the clock, so the early subtrees move up and the insertion delay
-# does not grow. Arrivals are the slow corner's, with the placement estimate.
+# The core_clk subtrees (the ungated registers and one under each gate) are
+# built apart, so each has the depth that its own sinks need, and their
+# latencies differed by up to 50 ps in the first routed run. A subtree gets
+# a buffer in front of its gate or root buffer while its latest sink stays at
+# least one buffer delay below the latest sink of the clock, so the early
+# subtrees move up and the insertion delay does not grow. Arrivals are the slow corner's, with the placement estimate.
 set heads [dict create core_clk_registers [$registers_buffer findITerm A]]
 foreach inst $gates {
   dict set heads [[[$inst findITerm GCLK] getNet] getName] [$inst findITerm CLK]

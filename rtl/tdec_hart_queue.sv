@@ -8,6 +8,7 @@ module tdec_hart_queue
   parameter int INDEX = 0
 ) (
   input  logic                              clk,
+  input  logic                              entry_clk,
   input  logic                              reset,
 
   // Parser side
@@ -15,6 +16,7 @@ module tdec_hart_queue
   input  logic [1:0]                        packet_valid,
   input  logic                              loss,
   output logic [1:0]                        drops,
+  output logic                              entry_write,
 
   // Engine side, stage N of the hart in slot
   input  logic [1:0]                        slot,
@@ -184,7 +186,12 @@ module tdec_hart_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries run on a clock gate that opens only for a write. Each entry
+  // keeps its own write enable in the data path as well, so it holds its value
+  // while test_mode forces the gate open.
+  assign entry_write = |write0 || |write1;
+
+  always_ff @(posedge entry_clk) begin
     for (int h = 0; h < HARTS_PER_ENG; h++) begin
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
         if (write1[h][k]) begin

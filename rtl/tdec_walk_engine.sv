@@ -8,12 +8,14 @@ module tdec_walk_engine
   parameter int INDEX = 0
 ) (
   input  logic                     clk,
+  input  logic                     entry_clk,
   input  logic                     reset,
 
   input  packet_t [1:0]            packet,
   input  logic [1:0]               packet_valid,
   input  logic                     loss,
   output logic [1:0]               drops,
+  output logic                     entry_write,
 
   output logic                     req_valid,
   output logic [9:0]               req_index,
@@ -62,11 +64,13 @@ module tdec_walk_engine
 
   tdec_hart_queue #(.INDEX(INDEX)) u_hart_queue (
     .clk              (clk),
+    .entry_clk        (entry_clk),
     .reset            (reset),
     .packet           (packet),
     .packet_valid     (packet_valid),
     .loss             (loss),
     .drops            (drops),
+    .entry_write      (entry_write),
     .slot             (n_hart),
     .pop              (packet_done),
     .clear_marks      (marks_done),

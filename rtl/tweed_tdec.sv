@@ -175,6 +175,8 @@ module tweed_tdec
   // Walk engines, each on its own gated clock
   // ---------------------------------------------------------------------------
   logic [ENGINES-1:0]       engine_clk;
+  logic [ENGINES-1:0]       entry_clk;
+  logic [ENGINES-1:0]       entry_write;
   logic [ENGINES-1:0]       engine_busy;
   logic [ENGINES-1:0]       engine_wake;
   logic [ENGINES-1:0]       engine_access;
@@ -204,13 +206,24 @@ module tweed_tdec
       .gated_clk   (engine_clk[engine])
     );
 
+    // Hart queue entries, written about once in thirty cycles. This gate sits
+    // beside the engine's gate on core_clk, not behind it.
+    tdec_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_write[engine]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[engine])
+    );
+
     tdec_walk_engine #(.INDEX(engine)) u_engine (
       .clk          (engine_clk[engine]),
+      .entry_clk    (entry_clk[engine]),
       .reset        (core_reset),
       .packet       (packet),
       .packet_valid (packet_valid),
       .loss         (loss),
       .drops        (drops[engine]),
+      .entry_write  (entry_write[engine]),
       .req_valid    (req_valid[engine]),
       .req_index    (req_index[engine]),
       .req_age      (req_age[engine]),
