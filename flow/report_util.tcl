@@ -68,18 +68,24 @@ proc open_corner_session {} {
   }
   read_db $database
 
+  # The port budgets count from a reference register's clock arrival, which
+  # the constraints look up as they are read. With extracted parasitics they
+  # are read after the SPEF, so the reference is the one that sign-off finds.
+  # The estimates need the clocks first to know the clock nets.
   set ::clock_tree_built 1
-  read_sdc [setting TDEC_SDC constraints/tweed_tdec_func.sdc]
-  set_propagated_clock [all_clocks]
-
+  set sdc [setting TDEC_SDC constraints/tweed_tdec_func.sdc]
   set spef [setting TDEC_SPEF ""]
   if {$spef ne ""} {
     if {![file exists $spef]} {
       error "no parasitics $spef"
     }
     read_spef -corner $corner $spef
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
     set parasitics [file tail $spef]
   } else {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     if {[grt::have_routes]} {
