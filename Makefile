@@ -29,7 +29,7 @@ PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_fac
                     flow/scan_util.tcl flow/supply_connect.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE
-.PHONY: fourstate scan formal activity
+.PHONY: fourstate scan formal activity power-estimate power-split
 .PHONY: elaboration picture
 
 synth: $(BUILD)/synth.done
@@ -147,6 +147,20 @@ fourstate:
 
 activity:
 	tests/activity/run.sh
+
+# Clock-network power on the tree database with the workload's gate activity,
+# and the sign-off power table of the final database by unit and kind
+power-estimate: $(BUILD)/cts.done
+	tests/activity/run.sh
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TDEC_POWER_DB=$(RESULTS)/4_1_cts.odb \
+	  TDEC_POWER_SDC=constraints/tweed_tdec_func.sdc TDEC_ACTIVITY=build/activity/activity.txt \
+	  openroad -no_init -exit flow/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1
+	grep '^ESTIMATE' $(BUILD)/power_estimate.log
+
+power-split: $(BUILD)/final.done
+	TDEC_POWER_DB=$(RESULTS)/6_final.odb TDEC_POWER_TABLE=build/signoff/tweed_tdec/power/instances.tsv \
+	  openroad -no_init -exit flow/power_split.tcl > $(BUILD)/power_split.log 2>&1
+	grep '^POWER' $(BUILD)/power_split.log
 
 elaboration:
 	tests/elaboration/run.sh

@@ -79,3 +79,56 @@ specification.
    6   The last blocks before a hart stops are     serious   Every packet end closes the run, with end type   ``+test=random``
        never reported                                        0 when no transfer is taken
    ==  ==========================================  ========  ===============================================  ====================
+
+1.3 Review of the power recovery
+--------------------------------
+
+The plan for release 1.1, which gates the clock of the hart queues' entries,
+was reviewed by reading against the requirements, the specification, the
+released RTL and flow, and the sign-off figures of release 1.0. Its five
+findings are given below. Section 7 of run 10's record gives the outcome of
+each test in the 1.1 build.
+
+.. table:: Review of the power recovery
+
+   ==  ==========================================  ========  ===============================================  ================================================
+   \#  Failing case                                Severity  Fix                                              Test or run
+   ==  ==========================================  ========  ===============================================  ================================================
+   1   ``+test=reset_all`` runs lane traffic with  serious   Each entry keeps its write enable in its data    ``+test=reset_all`` on RTL and on both
+       ``test_mode`` at 1 and ``scan_en`` at 0; a            logic, so a gate forced open by ``test_mode``    netlists (sign-off bench and gatesim)
+       gate forced open over an entry without its            changes nothing (specification, sections 5.7
+       hold multiplexer loads every cycle                    and 8.3)
+   2   A gate whose enable holds ``rec_tready``    serious   No gate enable contains a port input, and no     Sign-off port timing and port skew on
+       moves that port path's endpoint one                   gate sits over a port register; the formatter's  ``rec_tready`` at SS and FF
+       subtree earlier                                       output and skid registers stay ungated
+   3   A smaller hold margin or post-route         serious   The 15 ps hold-repair margin and the ECO stage   Margin table against run 09 (hold at FF, slew at
+       downsizing spends run 09's margins for                stay as they are                                 SS and FF)
+       about 0.07 mW
+   4   Entry gates behind the engine gates add a   serious   The entry gates are siblings of the engine       Clock report at SS and FF: insertion within
+       tree level to 5,000 sinks, and the tree               gates on the core_clk trunk; the tree scripts    350 ps and skew within 80 ps; tree levels
+       scripts expect three gates                            find the gates by query; the tree plan is in     in the run record
+                                                             the specification, section 9.1
+   5   The first target and area cap were not      serious   21.0 mW target (70% of the entries' share),      Estimate committed before the RTL change
+       derived from the figures and left no room             cell area at most 12,450 um2, estimate before    (run 10, section 2); sign-off power and size
+       for the gates                                         the RTL change                                   of the 1.1 build
+   ==  ==========================================  ========  ===============================================  ================================================
+
+The review also set five rules for the new gates. The table below gives each
+with the test or run that shows it holds.
+
+.. table:: Rules for the entry gates
+
+   ==  ==================================================  ==================================================================
+   \#  Rule                                                Test or run
+   ==  ==================================================  ==================================================================
+   1   No register's function depends on a new gate while  ``+test=reset_all`` on RTL and both netlists; the entries keep
+       ``test_mode`` is 1 and ``scan_en`` is 0             their write enables in the data logic
+   2   No gate enable contains a port input, and no gate   Entry gate enable is the OR of the entries' write enables; sign-off
+       sits over a port register                           port timing and port skew on ``rec_tready``
+   3   The entry gates are siblings of the engine gates    Tree log of the 1.1 build (each gate's CLK pin on the trunk net);
+       on the core_clk trunk, found by query               clock report at SS and FF
+   4   The new enables come from the existing write-       Sign-off mutant check on the gated RTL; survivors listed in run 10
+       enable nets, and the mutant bars still pass
+   5   Shift-mode timing of the new gates is covered as    ``check_place`` in shift mode with no endpoint excused; the
+       the engine gates' is                                README's open item on the conditional clock-gate arc
+   ==  ==================================================  ==================================================================

@@ -99,8 +99,10 @@ Open, and left as they are:
   to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
   1 and carrying only the falling edge, is in force. In shift mode the
   placement check therefore holds test_mode at 1 on every load except the
-  clock gates' SE pins, which times the gated registers with no endpoint
-  excused, and the shift timing models are written with test_mode free.
+  SE pins of all six clock gates (the three engine gates and, from release
+  1.1, the three entry gates), which times the gated registers with no
+  endpoint excused, and the shift timing models are written with test_mode
+  free.
 * Mutant 21 (a formatter slot bit) survives the bench. formal/ proves it
   equivalent to the design with abc pdr and aigsmt z3 (`make formal`), while
   the sign-off's own proof on the flat block does not finish.
