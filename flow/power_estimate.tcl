@@ -5,8 +5,8 @@
 # Reads a database after the clock tree (TDEC_POWER_DB) and the clock-gate
 # enable counts of the workload (TDEC_ACTIVITY, from tests/activity), and
 # prints the clock network's power at the typical corner: tree cells, gates
-# and the registers' clock pins. Each gated subtree is given its gate's share
-# of open cycles. Data nets are held still, so logic, data pins and output
+# and the registers' clock pins. Each gated subtree is charged its gate's
+# share of open cycles. Data nets are held still, so logic, data pins and output
 # nets are left out, and so are the SRAMs. Wires are the placement estimate,
 # without routing or coupling.
 set platform $::env(PLATFORM_DIR)
@@ -36,36 +36,43 @@ while {[gets $counts line] >= 0} {
 }
 close $counts
 
-# Pins under a gate, through the tree's repeaters and the balance buffers
-proc subtree_pins {pin} {
-  set pins [list $pin]
+# Cells under a gate, through the tree's repeaters and the balance buffers
+proc subtree_cells {pin} {
+  set cells {}
   foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-    lappend pins $load
     set cell [get_cells -of_objects $load]
+    lappend cells [get_full_name $cell]
     if {[string match BUF* [get_property $cell ref_name]]} {
-      lappend pins {*}[subtree_pins [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend cells {*}[subtree_cells [get_pins -of_objects $cell -filter "direction == output"]]
     }
   }
-  return $pins
+  return $cells
 }
 
-# Only the clock network is estimated, so every other pin is held still
+# Only the clock network is estimated, so every other pin is held still. The
+# timer keeps a clock's own activity on every pin of its network, whatever is
+# set there, so the dynamic power of each cell under a gate is scaled by the
+# gate's share of open cycles instead, and so is the switching of the gate's
+# own output net.
 set_power_activity -global -activity 0.0 -duty 0.5
 set_power_activity -input -activity 0.0 -duty 0.5
 
-set gated 0
+set scale [dict create]
+set gate_scale [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   regsub {[./]u_icg$} [string map {\\ {}} [get_full_name $cell]] {} gate
   if {![dict exists $duty $gate]} {
     error "no enable count for clock gate $gate"
   }
   set share [dict get $duty $gate]
-  set pins [subtree_pins [get_pins -of_objects $cell -filter "direction == output"]]
-  set_power_activity -pins $pins -activity [expr {2.0 * $share}] -duty [expr {0.5 * $share}]
-  puts [format "ESTIMATE gate %-28s open %5.1f%% of cycles, %5d pins" $gate [expr {100.0 * $share}] [llength $pins]]
-  incr gated
+  dict set gate_scale [get_full_name $cell] $share
+  set cells [subtree_cells [get_pins -of_objects $cell -filter "direction == output"]]
+  foreach name $cells {
+    dict set scale $name $share
+  }
+  puts [format "ESTIMATE gate %-28s open %5.1f%% of cycles, %5d cells" $gate [expr {100.0 * $share}] [llength $cells]]
 }
-if {!$gated} {
+if {![dict size $gate_scale]} {
   error "no clock gates found"
 }
 
@@ -92,7 +99,13 @@ foreach inst [sta::network_leaf_instances] {
   } elseif {[string match ICG* $master] || [dict exists $clock_cells [get_full_name $inst]]} {
     set kind {clock tree}
   }
-  set total [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+  set name [get_full_name $inst]
+  if {[dict exists $scale $name]} {
+    set total [expr {($internal + $switching) * [dict get $scale $name] + $leakage}]
+  } elseif {[dict exists $gate_scale $name]} {
+    set total [expr {$internal + $switching * [dict get $gate_scale $name] + $leakage}]
+  }
   dict set sums $kind [expr {[dict get $sums $kind] + $total * 1e3}]
 }
 dict for {kind value} $sums {

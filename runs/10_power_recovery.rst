@@ -109,3 +109,33 @@ from the ``cfg_*`` ports, and the target is reached without them. The
 formatter's output and skid registers are port registers and stay ungated.
 Smaller leaf drivers than BUFx12 were not tried, because the entries' leaves
 are gated off for 97% of the cycles after the change.
+
+3 Estimate on the Clock-Tree Database
+=====================================
+
+``make power-estimate`` (``flow/power_estimate.tcl``) reads a database after
+the clock tree, holds every data net still, and charges each cell under a
+gate its gate's share of open cycles from ``tests/activity``. It so estimates
+the clock network alone: tree buffers, gates and the registers' clock pins,
+at the typical corner with the placement's wire estimate. It leaves out the
+logic, the registers' data side, the SRAMs, routing and coupling. The same
+script and enable counts were run on run 09's tree database and on run 10's.
+
+.. table:: Clock-network estimate on the tree databases (mW)
+
+   ==========  ============  ============  ======
+   Kind        Run 09        Run 10        Change
+   ==========  ============  ============  ======
+   Clock tree  8.444         5.975         -2.469
+   Registers   10.215        6.830         -3.385
+   Other       0.152         0.144         -0.008
+   Total       18.810        12.949        -5.861
+   ==========  ============  ============  ======
+
+Run 09's clock-tree figure is within 0.01 mW of the sign-off's
+``clock_power_mw`` (8.45 mW) on its final database. The estimated saving,
+5.86 mW, is more than section 2's 5.01 mW, because the engine subtrees lost
+half their sinks and their upper levels shrank with them. It puts the
+standard cells at about 19.6 mW against the 21.0 mW target, so the run went
+on to routing. Timing after the tree's repair was +37.2 ps setup at SS and
++14.8 ps hold at FF on the placement estimate.
