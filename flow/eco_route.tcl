@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # A driver whose pins stay over their slew limit after the flavour swaps is
-# replaced by the next stronger size of its cell. That size is wider, so the
-# driver is legalized alone and its nets are routed again by an incremental
-# global and detailed route, while every other wire stays as it is.
+# replaced by the next stronger size of its cell, and its net is split where
+# three sizes are not enough. The new and wider cells are legalized alone and
+# their nets are routed again by an incremental global and detailed route,
+# while every other wire stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_swap.odb 5_4_swap.sdc
 source $::env(TDEC_FLOW_DIR)/eco_util.tcl
@@ -68,8 +69,66 @@ for {set pass 0} {$pass < 3 && [llength $drivers]} {incr pass} {
   }
   set drivers [slew_drivers]
 }
-if {[llength $drivers]} {
-  error "drivers still over the slew limit after three sizes: $drivers"
+
+# ------------------------------------------------------------------------------
+# Split nets
+# ------------------------------------------------------------------------------
+# A driver still over the limit after three sizes drives a net whose wire,
+# not the driver, makes the slow edges. The loads on the far side of the
+# median, along the longer side of the loads' box, get a buffer of their own
+# at their centre, of the driver's flavour.
+proc split_net {inst index} {
+  set block [ord::get_db_block]
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    error "[$inst getName] is over the slew limit with [llength $loads] load"
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$inst getLocation] driver_x driver_y
+  set driver [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set far [expr {abs([lindex $high end $axis] - $driver) > abs([lindex $low 0 $axis] - $driver) ? $high : $low}]
+
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
+  set buffer [odb::dbInst_create $block $master eco_split$index]
+  set new_net [odb::dbNet_create $block eco_split${index}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  puts "ECO route: [$inst getName] drives [expr {[llength $loads] - [llength $far]}] loads, eco_split$index [llength $far]"
+  return $buffer
+}
+
+set split 0
+foreach name $drivers {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  lappend resized [split_net $inst $split]
+  incr split
 }
 
 # ------------------------------------------------------------------------------
