@@ -83,12 +83,17 @@ $(BUILD)/route.done: $(BUILD)/grt.done
 # Setup and hold misses on the routed database are mended by swapping cells
 # between Vt flavours of one footprint, which leaves every wire as it is.
 # The pass count bounds each loop, and a hold swap needs setup room on its
-# pin so that it cannot open a setup miss. A driver still over its slew limit
-# then gets the next stronger size, and only its nets are routed again.
+# pin so that it cannot open a setup miss. The hold swaps aim at 8 ps, so
+# that routing, which took run 10's tree-stage 15 ps to +4.1 ps at a code-map
+# bank's data pins, leaves no less than run 09's +7.0 ps where setup room
+# allows. A driver still over its slew limit then gets the next stronger size
+# where its own pin is over, or has its net split where only its loads are,
+# and only those nets are routed again.
 ECO_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_ECO_PASSES=4 \
+                TDEC_ECO_SPLIT_LOADS=24 \
                 TDEC_SETUP_MARGIN=5 \
-                TDEC_HOLD_MARGIN=3 \
+                TDEC_HOLD_MARGIN=8 \
                 TDEC_HOLD_SETUP_ROOM=50 \
                 MIN_CLK_ROUTING_LAYER=M4
 

@@ -1,12 +1,12 @@
 # ==============================================================================
-# eco_route.tcl : stronger drivers for the last slew misses
+# eco_route.tcl : stronger drivers and split nets for slew misses
 # ==============================================================================
 
-# A driver whose pins stay over their slew limit after the flavour swaps is
-# replaced by the next stronger size of its cell, and its net is split where
-# three sizes are not enough. The new and wider cells are legalized alone and
-# their nets are routed again by an incremental global and detailed route,
-# while every other wire stays as it is.
+# A driver whose pins stay over their slew limit after the flavour swaps gets
+# the next stronger size of its cell where its own pin is over, and has its
+# net split where only its loads are. The new and wider cells are legalized
+# alone and their nets are routed again by an incremental global and detailed
+# route, while every other wire stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_swap.odb 5_4_swap.sdc
 source $::env(TDEC_FLOW_DIR)/eco_util.tcl
@@ -25,9 +25,6 @@ if {![llength $drivers]} {
   exit
 }
 
-# ------------------------------------------------------------------------------
-# Stronger sizes
-# ------------------------------------------------------------------------------
 # The next drive strength of the same cell and flavour, with or without the
 # f of the ASAP7 names (BUFx5 is followed by BUFx6f)
 proc stronger {master} {
@@ -53,7 +50,118 @@ source $::env(TDEC_FLOW_DIR)/global_route.tcl
 remove_fillers
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Split nets
+# ------------------------------------------------------------------------------
+# Where the driver's own pin is within its limit, the wire makes the slow
+# edges and no size helps, so the net is split instead. Its loads are halved
+# along the longer side of their box until no group has more than
+# TDEC_ECO_SPLIT_LOADS loads. The group nearest the driver stays on the net,
+# and every other group gets a buffer of the driver's flavour at its centre.
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [load_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_net {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [load_groups $loads $::env(TDEC_ECO_SPLIT_LOADS)]
+  if {[llength $groups] < 2} {
+    error "[$inst getName] is over the slew limit on a net of [llength $loads] loads"
+  }
+
+  # The group whose centre is nearest the driver keeps it
+  lassign [$inst getLocation] driver_x driver_y
+  set centres {}
+  set nearest 0
+  set best -1
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
+  set buffers {}
+  set index -1
+  foreach group $groups centre $centres {
+    incr index
+    if {$index == $nearest} continue
+    set name eco_split[incr ::split_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $new_net
+    }
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    lappend buffers $buffer
+  }
+  puts "ECO route: [$inst getName] net of [llength $loads] loads split into [llength $groups] groups, [llength $buffers] buffers"
+  return $buffers
+}
+
+# Output pins over their limit, whose drivers are upsized instead
+proc driver_pins_over {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  return $pins
+}
+
+set split_count 0
 set resized {}
+set over [driver_pins_over]
+set upsize {}
+foreach name $drivers {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {$name in $over} {
+    lappend upsize $name
+  } else {
+    lappend resized {*}[split_net $inst]
+    lappend resized $inst
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stronger sizes
+# ------------------------------------------------------------------------------
+set drivers $upsize
 for {set pass 0} {$pass < 3 && [llength $drivers]} {incr pass} {
   foreach name $drivers {
     set inst [sta::sta_to_db_inst [get_cells $name]]
@@ -67,68 +175,16 @@ for {set pass 0} {$pass < 3 && [llength $drivers]} {incr pass} {
       lappend resized $inst
     }
   }
-  set drivers [slew_drivers]
-}
-
-# ------------------------------------------------------------------------------
-# Split nets
-# ------------------------------------------------------------------------------
-# A driver still over the limit after three sizes drives a net whose wire,
-# not the driver, makes the slow edges. The loads on the far side of the
-# median, along the longer side of the loads' box, get a buffer of their own
-# at their centre, of the driver's flavour.
-proc split_net {inst index} {
-  set block [ord::get_db_block]
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
+  set still {}
+  foreach name [slew_drivers] {
+    if {$name in $upsize} {
+      lappend still $name
     }
   }
-  if {[llength $loads] < 2} {
-    error "[$inst getName] is over the slew limit with [llength $loads] load"
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  lassign [$inst getLocation] driver_x driver_y
-  set driver [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  set far [expr {abs([lindex $high end $axis] - $driver) > abs([lindex $low 0 $axis] - $driver) ? $high : $low}]
-
-  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
-  set buffer [odb::dbInst_create $block $master eco_split$index]
-  set new_net [odb::dbNet_create $block eco_split${index}_net]
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load iterm x y
-    $iterm disconnect
-    $iterm connect $new_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  puts "ECO route: [$inst getName] drives [expr {[llength $loads] - [llength $far]}] loads, eco_split$index [llength $far]"
-  return $buffer
+  set drivers $still
 }
-
-set split 0
-foreach name $drivers {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  lappend resized [split_net $inst $split]
-  incr split
+if {[llength $drivers]} {
+  error "drivers still over the slew limit after three sizes: $drivers"
 }
 
 # ------------------------------------------------------------------------------
