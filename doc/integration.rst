@@ -8,9 +8,8 @@ configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
 
-Every figure below comes from run 09, the release build (run record "Run 09:
-Release 1.0 Build", built from the release commit), unless a table says
-otherwise. The insertion and skew figures come from section 3 of the
+Every figure below comes from run 10, the build of release 1.1 (run record
+"Run 10: Power Recovery by Entry Gates"), unless a table says otherwise. The insertion and skew figures come from section 3 of the
 Tweed-TDEC Trace Decoder: Clock, Gray-Bus and Vt Report, which ``make reports``
 writes from the final database. ``make views`` writes the views, the reference
 arrivals and the model figures from the same database.
@@ -48,8 +47,9 @@ track, and the pins of a group are spread evenly over its span at a whole
 number of tracks. The flow refuses a pitch under two routing tracks (0.096 um
 on M4 and M5), because the neighbour's router must reach every pin on its own
 track and keep a free track between two pins for its via and line-end
-spacing. The groups of run 09 are given below, with their order from south to
-north or from west to east. Their pitches are far above that minimum.
+spacing. The groups of run 10 are given below, with their order from south to
+north or from west to east. Their pitches are far above that minimum, and the
+pin order is identical to run 09's.
 
 .. table:: Pin groups
 
@@ -103,8 +103,8 @@ apart and the rows about 40 um.
    ====  =====  ============================================  ===================
 
 Each bump's pad must be at least 16 um wide and land on one M9 strap of its
-rail. With this plan the static analysis of the run 09 sign-off gave a drop
-of 2.17% (15.2 mV) on VDD and 2.11% (14.8 mV) on VSS, against the
+rail. With this plan the static analysis of the run 10 sign-off gave a drop
+of 2.12% (14.8 mV) on VDD and 2.10% (14.7 mV) on VSS, against the
 specification's limit of 3% for each rail. Both worst points lie at lane
 buffers near the west edge. The figure rests on the following:
 
@@ -112,12 +112,28 @@ buffers near the west edge. The figure rests on the following:
   either side), which stand for the bump as an ideal source at the nominal
   supply.
 * The power is that of the final netlist on the testbench's sustained
-  workload in the ``func`` mode at the typical corner, 73.1 mW in run 09. It
-  uses the typical-only SRAM views and the specification's macro power
-  estimates (2.0 mW for each 256x64, 1.5 mW for each 128x64 and each
-  two-clock 64x64), so it is an estimate.
+  workload in the ``func`` mode at the typical corner, 67.3 mW in run 10,
+  the sum of the three parts given below. It rests on typical-only SRAM
+  views and is an estimate.
 * The drop of the bumps, the package and the chip's own grid up to the bumps
   is not included.
+
+.. table:: Power drawn in the IR-drop analysis (run 10)
+
+   =========================================================  ========
+   Part                                                       Power
+   =========================================================  ========
+   Standard cells                                             19.7 mW
+   SRAM macros, the kit's Liberty power                       29.1 mW
+   SRAM macros, the specification's estimates (2.0 mW for      18.5 mW
+   each 256x64, 1.5 mW for each 128x64 and each 64x64)
+   Total                                                      67.3 mW
+   =========================================================  ========
+
+The sign-off adds the specification's estimates to the kit's Liberty power of
+the SRAMs, so the total holds both. On the specification's estimates alone the
+block draws about 38.2 mW (19.7 + 18.5 mW), which is the figure for the chip's
+power budget. The IR drop above was computed at the full 67.3 mW.
 
 The drops of the two levels add, so the chip's IR budget must allow the block
 at least 2.2% of each rail, and the chip's own drop up to the bumps must fit
@@ -131,7 +147,7 @@ is balanced inside the block. Insertion delay is counted from the clock pin
 with the constraints' driving cell (``BUFx4_ASAP7_75t_R``) in front of it and
 5% OCV, late for the latest sink and early for the earliest. The sinks are the
 clock pins of the registers and the SRAMs, and the latest sink of every clock
-is an SRAM clock pin. The figures of run 09 are given below.
+is an SRAM clock pin. The figures of run 10 are given below.
 
 .. table:: Clock insertion at the sinks
 
@@ -139,16 +155,16 @@ is an SRAM clock pin. The figures of run 09 are given below.
    Clock      Corner  Earliest  Latest  Skew   Reference register
                       (ps)      (ps)    (ps)   late / early (ps)
    =========  ======  ========  ======  =====  ===================
-   core_clk   SS      208.0     309.8   72.8   274.0 / 239.0
-   rx_clk0    SS      53.1      74.6    12.5   63.4 / 54.0
-   rx_clk1    SS      52.7      74.1    12.2   62.9 / 53.5
-   rx_clk2    SS      55.6      75.4    10.5   66.0 / 56.3
-   rx_clk3    SS      53.5      74.4    11.5   63.7 / 54.2
-   core_clk   FF      137.5     209.7   53.1   179.1 / 156.7
-   rx_clk0    FF      33.0      46.8    8.8    39.7 / 34.2
-   rx_clk1    FF      33.1      46.6    8.3    39.3 / 33.9
-   rx_clk2    FF      34.5      46.5    6.7    41.4 / 35.6
-   rx_clk3    FF      33.8      46.6    7.4    40.0 / 34.5
+   core_clk   SS      229.4     317.9   54.9   288.7 / 252.4
+   rx_clk0    SS      55.0      76.1    11.9   65.7 / 56.0
+   rx_clk1    SS      52.4      75.9    14.7   63.3 / 53.9
+   rx_clk2    SS      52.3      75.1    13.7   62.3 / 53.0
+   rx_clk3    SS      53.3      73.8    11.4   63.5 / 54.1
+   core_clk   FF      145.3     206.2   40.7   183.9 / 161.7
+   rx_clk0    FF      34.2      47.2    7.7    40.9 / 35.3
+   rx_clk1    FF      32.5      48.3    10.9   40.1 / 34.6
+   rx_clk2    FF      32.7      47.7    9.9    39.0 / 33.6
+   rx_clk3    FF      33.3      45.8    7.2    39.7 / 34.1
    =========  ======  ========  ======  =====  ===================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for every
@@ -156,7 +172,7 @@ clock. The neighbours balance their port registers to the block's reference
 register of each clock, the register whose arrival at that corner lies
 nearest the mean arrival of the clock's registers. The port budgets of
 section 4 count from its arrival. The reference registers of the ``shift``
-mode differ slightly (``core_clk`` 275.5 / 240.8 ps at SS, since the clock
+mode differ slightly (``core_clk`` 298.6 / 262.4 ps at SS, since the clock
 gates are forced on) and are listed in its constraints files. The timing
 models of section 7 hold the tree from the clock pin without the driving
 cell, so the chip adds its own clock driver there.
@@ -242,9 +258,12 @@ uncertainty and the budget outside.
    ``rec_*`` outputs, clock to output          FF      262.1  160.9    101.2   660   558.8
    ==========================================  ======  =====  =======  ======  ====  ======
 
-In run 09 every group has room left at both corners. The least is at
-``rec_tready``, whose path to the load enables has 95 ps to spare at SS in
-the model.
+The table above was computed on run 09's models and was not computed again
+on run 10's. In run 09 every group has room left at both corners. The least
+is at ``rec_tready``, whose path to the load enables has 95 ps to spare at SS
+in the model. On run 10's final database the same path keeps +33.3 ps of
+setup slack at SS in the project's own timing session with the functional constraints
+(+34.6 ps in run 09).
 
 The models hold neither the 5% OCV derate nor the constraints' driving cell,
 so their times are shorter than those of the sign-off by a few percent. The
@@ -289,7 +308,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
 bypassed, so each reset port is an ordinary input of its domain. In
 functional use both ports must be held at 0. The chains are restitched by
 clock leaf after the clock tree is built, and the flow lists them in
-``scan_chains.txt`` beside its final results. The chains of run 09 are given
+``scan_chains.txt`` beside its final results. The chains of run 10 are given
 below.
 
 .. table:: Scan chains
@@ -314,7 +333,7 @@ database, after ``make final``. None of them is committed. It runs one
 OpenROAD session for the constraints and one for the model of each mode and
 corner, one for the abstract, and then the read-back of section 7.5, and it
 fails when any of them fails. On the run 09 database it took about 12
-minutes.
+minutes, and on run 10's about 17 minutes beside a sign-off run.
 
 .. table:: Hand-off views
 
@@ -396,10 +415,10 @@ The GDS is the final stage's stream of the database. The kit's SRAM views
 have no layout, so ``fakeram_256x64`` (4 instances), ``fakeram7_128x64`` (3)
 and ``fakeregfile_64x64`` (4) are empty cells in it. Chip assembly must
 replace them with the SRAMs' layouts before the chip's DRC and LVS. The view
-of run 09 is a byte-for-byte copy of the final GDS that its sign-off checked.
-That check found no cell, wire, via or pin of the database missing from the
-GDS and took the three SRAM cells as black boxes without layout. Run 09 has
-no separate KLayout read of the view.
+is a copy of the final GDS that the sign-off checked. In run 10 that check
+found no cell, wire, via or pin of the database missing from the GDS and took
+the three SRAM cells as black boxes without layout. There is no separate
+KLayout read of the view.
 
 7.5 Read-back
 -------------
@@ -418,21 +437,21 @@ sessions of its own and writes ``check.log``:
   are counted by kind, and every port with a budget, other than those held by
   case analysis, must have its setup or clock-to-output arc.
 
-On the run 09 database every part passed for both modes at both corners.
+On the run 10 database every part passed for both modes at both corners.
 The log reads, in part::
 
    Abstract      398 signal pins checked against the database (direction, layer, box)
                  supply pins VDD 18 and VSS 18 M9 straps, obstructions on M1 M2 M3 M4 M5 M6 M7 M8
    Timing views of mode func at the slow corner
-   Netlist       86171 instances, 398 ports
+   Netlist       86999 instances, 398 ports
    Constraints   tweed_tdec_func_slow.sdc read without a warning, 5 clocks
    Parasitics    tweed_tdec.spef read without a warning
    Port slacks   393 ports, setup and hold as with the source constraints (largest difference 0.000 ps)
    Model         tweed_tdec_func_slow.lib, 398 ports, 622 arc sets: hold 219, setup 224,
                  combinational 2, Reg Clk to Q 167, min clock tree path 5, max clock tree path 5
 
-The ``shift`` models of run 09 have 637 arc sets. The same read-back was
+The ``shift`` models of run 10 have 637 arc sets. The same read-back was
 tried on a faulty view only with the views of run 07. With the pin of
 ``rec_tdata[5]`` taken out of that abstract, it reported ``FAIL: port
 rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
-code. That test was not repeated on the views of run 09.
+code. That test was not repeated on the views of runs 09 and 10.

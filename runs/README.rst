@@ -12,9 +12,11 @@ where it ran, over both modes, and otherwise from the flow's own extraction.
 Run 08 stopped after the clock tree, so its figures are the tree step's
 estimates.
 
-The RTL is frozen at commit d20bf17 from run 07 on. Runs 05 to 07 changed only
-constraints, flow scripts and the power grid, and a later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit d20bf17 from run 07 on. Runs 05 to 07 changed
+only constraints, flow scripts and the power grid, and a later RTL change needs
+a reason from a report, a review or a failing test. Run 10 changed the RTL at
+commit ea0b359, adding the hart-queue entry gates, for the standard-cell
+power report of release 1.0.
 
 .. table:: Runs
 
@@ -30,4 +32,5 @@ reason from a report, a review or a failing test.
    07   Full build and sign-off         sign-off   +0.018  0.0     +0.004  0         0/0    17,427
    08   Pin order, leaf-ordered chains  tree       +0.022  0.0     +0.015  n/a       n/a    16,748
    09   Release 1.0 build               sign-off   +0.008  0.0     +0.007  0         0/0    17,153
+   10   Entry clock gates, release 1.1  sign-off   +0.018  0.0     +0.008  0         0/0    17,217
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========

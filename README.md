@@ -9,41 +9,63 @@ AXI4-Stream. Register accesses and code-map loads arrive in band on a 64-bit
 AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 at an 800 MHz core
 clock, with 11 SRAM macros.
 
-![Final layout of release 1.0, cells coloured by unit](doc/images/layout.png)
+![Final layout of release 1.1, cells coloured by unit](doc/images/layout.png)
 
-*Final layout of release 1.0 (run 09), cells coloured by unit, from
+*Final layout of release 1.1 (run 10), cells coloured by unit, from
 `make picture`. Dark grey: SRAM macros (lane buffers in the western column,
 code-map banks back to back at the centre, return stacks north and south of
 them). Blue: lanes. Cyan: deskew. Green: parser. Red, orange and purple: walk
-engines 0, 1 and 2. Brown: code-map crossbar. Pink: bank registers. Olive:
-formatter. Mid grey: configuration. Light grey: logic gates, whose unit flat
-synthesis does not keep, and the clock, repair and hold buffers.*
+engines 0, 1 and 2 with their hart queues. Brown: code-map crossbar. Pink:
+bank registers. Olive: formatter. Mid grey: configuration. Light grey: logic
+gates, whose unit flat synthesis does not keep, and the clock, repair and
+hold buffers.*
 
 ## Status
 
-Release 1.0 is the commit that carries this README. Its build, run 09, ran
-the flow of commit a800178, which later commits change only in documents,
-in a clean clone laid out as CI's, with the locked limits beside it and an
-empty build folder, and `make signoff SIGNOFF_ARGS=--release` ended with **SIGNOFF PASS**:
-29 checks passed, lock was judged against the locked limits and record
-against runs/signoff.csv, and frozen, antenna, rebuilt, levels and faults had
-nothing to judge (ASAP7 has no antenna rules, and the block has no ECO
-configuration, hardened level or planted fault). The project's clock,
-Gray-bus, Vt and utilization reports, the four-state, scan shift and formal
-runs passed in the same `make signoff`, and `make views` built the hand-off
-views and read every one back. Nothing stands in signoff/pending. The sign-off
-refuses `--release` and `--record` in one run, so runs/signoff.csv was
-written by run 09's first pass, which failed one slew check that the ECO stage
-then mended (runs/, run 09, section 3). The RTL is frozen at commit d20bf17.
+Release 1.1 is signed off. Its build, run 10, ran the flow of commit eff2191
+in a clean clone laid out as CI's, with the locked limits and testbench beside
+it and an empty build folder. `make signoff SIGNOFF_ARGS=--record` wrote
+runs/signoff.csv from the final database and ended in SIGNOFF PASS, and
+`make signoff SIGNOFF_ARGS=--release` then ran on the same database and ended
+with **SIGNOFF PASS**: 29 checks passed, lock was judged against the locked
+files and record against runs/signoff.csv, and frozen, antenna, rebuilt,
+levels and faults had nothing to judge (ASAP7 has no antenna rules, and the
+block has no ECO configuration, hardened level or planted fault). In both
+runs the project's clock, Gray-bus, Vt and utilization reports and the
+four-state, scan shift and formal runs passed, and `make views` built the
+hand-off views and read every one back. Nothing stands in signoff/pending or
+tb/pending.
 
-The DRC deck ran on 72 of the die's 357 windows, as the sign-off draws them.
-Timing, power and IR drop rest on typical-only SRAM views with a 10% derate
-and are estimates. The SRAM cells of the GDS are empty, and chip assembly
-must replace them.
+Release 1.1 cuts the standard cells' power on the workload from 25.46 mW to
+19.68 mW with a clock gate over each engine's hart-queue entries, at
+unchanged function, rate, clocks, modes, outline and pins. It is an RTL
+change after the freeze of release 1.0, made for that release's power report
+(runs/, run 10).
+
+The DRC deck ran on the windows that the sign-off draws, not on the whole
+die. Timing, power and IR drop rest on typical-only SRAM views with a 10%
+derate and are estimates. The SRAM cells of the GDS are empty, and chip
+assembly must replace them.
+
+### Releases
+
+The table below names each release by its commit and by the commit whose
+flow its build ran. Later commits change only documents and files generated
+from that build.
+
+| Release | Release commit | Build | Flow commit | Change |
+| --- | --- | --- | --- | --- |
+| 1.0 | c3e4fc9 | run 09 | make final at 8b2edf8, ECO and final stages at a800178 | First signed-off release |
+| 1.1 | eff2191 | run 10 | eff2191 (make final at ea0b359, ECO and final stages at a76eff5 and eff2191) | Entry clock gates, 19.68 mW standard-cell power |
+
+To rebuild release 1.0, clone the repository, check out c3e4fc9 with the
+locked limits beside the clone and an empty build folder, and run
+`make signoff SIGNOFF_ARGS=--release`. Release 1.1 is rebuilt the same way
+from eff2191, or from any later commit of main up to this README's.
 
 ## Targets
 
-The table gives each target against run 09 (release 1.0, records in runs/).
+The table gives each target against run 10 (release 1.1, records in runs/).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -52,49 +74,55 @@ The table gives each target against run 09 (release 1.0, records in runs/).
 | Testbench runs on RTL and final netlist | all pass | 12 of 12; 24 of 24 gate-level | sign-off bench and gatesim |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
 | Line / branch coverage | 90% / 90% | 99.1% / 98.3% | sign-off coverage, also in CI |
-| Setup, both modes, SS | WNS at least 0 | +8.3 ps (func), +771.2 ps (shift) | sign-off slack |
-| Hold, both modes, all corners | WNS at least 0 | +7.0 ps (FF, both modes) | sign-off slack |
-| core_clk insertion, skew at SS | 350 ps, 80 ps | 309.8 ps, 72.8 ps | doc/reports.rst |
-| core_clk insertion, skew at FF | 350 ps, 80 ps | 209.7 ps, 53.1 ps | doc/reports.rst |
-| rx_clk insertion, skew | 350 ps, 80 ps | at most 75.4 ps, 12.5 ps (SS) | doc/reports.rst |
-| Gray bus delay, spread | 1.0 ns, 200 ps | at most 206.6 ps, 124.7 ps (SS); 90.5 ps, 47.3 ps (FF) | doc/reports.rst |
-| SLVT share | at most 35% | 8.4% | doc/reports.rst |
+| Setup, both modes, SS | WNS at least 0 | +18.5 ps (func), +853.9 ps (shift) | sign-off slack |
+| Hold, both modes, all corners | WNS at least 0 | +8.2 ps (FF, both modes) | sign-off slack |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | 317.9 ps, 54.9 ps | doc/reports.rst |
+| core_clk insertion, skew at FF | 350 ps, 80 ps | 206.2 ps, 40.7 ps | doc/reports.rst |
+| rx_clk insertion, skew | 350 ps, 80 ps | at most 76.1 ps, 14.7 ps (SS) | doc/reports.rst |
+| Gray bus delay, spread | 1.0 ns, 200 ps | at most 111.0 ps, 39.7 ps (SS); 55.0 ps, 18.2 ps (FF) | doc/reports.rst |
+| SLVT share | at most 35% | 11.2% | doc/reports.rst |
 | Outline, starting utilization | 1.25:1 at 54% | 200.448 x 160.380 um die (32,148 um2), 54% | locked goal, flow/check_floorplan.tcl |
-| Static IR drop, VDD / VSS | 3% each | 2.17% / 2.11% | sign-off ir, bump plan of the specification |
-| Power on the workload | none | 73.1 mW | sign-off power, estimate |
+| Static IR drop, VDD / VSS | 3% each | 2.12% / 2.10% | sign-off ir, bump plan of the specification |
+| Standard-cell power on the workload | at most 21.0 mW (release 1.1 target) | 19.68 mW (25.46 mW in release 1.0) | sign-off power_mw less macro_power_mw, estimate |
+| Total power on the workload | none | 67.30 mW: 19.68 standard cells, 29.12 SRAM Liberty, 18.50 specification's SRAM estimates | sign-off power, estimate |
+| Cell area | at most 12,450 um2 (release 1.1 cap) | 12,388 um2 | sign-off size |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | flow logs |
-| DRC, LVS | clean | clean (DRC on 72 of 357 windows) | sign-off drc, lvs |
-| Slew, capacitance, fanout | within limits | within limits | sign-off electrical |
-| Clock-pin slew at typical | 60 ps | 42.8 ps | sign-off clocks |
+| DRC, LVS | clean | clean (DRC on the sign-off's windows) | sign-off drc, lvs |
+| Slew, capacitance, fanout | within limits | worst slew 315.7 ps (SS) and 295.0 ps (FF) against 320 ps | sign-off electrical |
+| Clock-pin slew at typical | 60 ps | 31.4 ps | sign-off clocks |
 | Scan shift, twelve chains | all deliver | 12 of 12 chains | tests/scan (`make scan`) |
 | Four-state reset | no unknown control output | pass, with and without traffic | tests/fourstate (`make fourstate`) |
-| Cells | about 50,000 planned | 86,014 after synthesis, 86,160 placed | sign-off size |
+| Cells | about 50,000 planned | 86,763 after synthesis, 86,988 placed | sign-off size |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents, the pin
 orders and the clock and Gray-bus report generated from the release build,
 the plan review tables, the reference model with twelve generated cases, the
-RTL of every unit, the testbench with twelve runs (test mode, the lane-reset
-spacing and re-resets at the earliest legal time among them), the formal
-proofs, the four-state, scan and elaboration checks, constraints for both
-modes, the flow to GDS with pins placed by interface, scan chains restitched
-by clock leaf after the tree, the Vt-swap and resize ECO stage, the
-standalone hand-off views with their read-back, the placement checks and the
-early sign-off in CI, and the release sign-off of run 09.
+RTL of every unit, the testbench with twelve runs (locked as of release 1.0),
+the formal proofs, the four-state, scan and elaboration checks, constraints
+for both modes, the flow to GDS with pins placed by interface, scan chains
+restitched by clock leaf after the tree, the ECO stage (Vt swaps, stronger
+drivers and split nets), the standalone hand-off views with their read-back,
+the placement checks and the early sign-off in CI, and the release sign-off
+of run 10. Release 1.1 kept every margin of release 1.0 (runs/, run 10,
+section 6).
 
 Open, and left as they are:
 
-* The design has 86,014 cells against the plan's 50,000 with three engines
+* The design has 86,763 cells against the plan's 50,000 with three engines
   (runs 01 and 03), so the block and its clock tree are larger than the plan
   assumed.
-* The tree step still adds 3,172 hold buffers (5,721 in run 07). Most serve
+* The tree step adds 3,466 hold buffers (3,172 in release 1.0). Most serve
   the 15 ps hold margin on scan hops inside one leaf, whose slack before
   repair lies between 0 and 15 ps (run 08).
-* Setup at SS keeps +8.3 ps, on the walk engines' next-address paths, whose
-  capture registers sit 35 to 47 ps early (runs/, run 09, section 6).
-* core_clk skew at SS is 72.8 ps against 80 ps, and the worst Gray-bus spread
-  124.7 ps against 200 ps (lane 2's write pointer).
+* core_clk's latest sink is at 317.9 ps at SS against 350 ps (309.8 ps in
+  release 1.0). The trunk buffer drives six gates since release 1.1, and its
+  longer net delays every subtree.
+* A mutant that only widens an entry gate's enable changes no port, because
+  every entry also holds on its write enable, so the bench cannot catch it.
+  None was drawn in run 10's mutant sample, and no proof of equivalence was
+  made for one.
 * OpenSTA in the installed OpenROAD disables an ASAP7 ICG cell's default CLK
   to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
   1 and carrying only the falling edge, is in force. In shift mode the
@@ -106,19 +134,18 @@ Open, and left as they are:
 * Mutant 21 (a formatter slot bit) survives the bench. formal/ proves it
   equivalent to the design with abc pdr and aigsmt z3 (`make formal`), while
   the sign-off's own proof on the flat block does not finish.
-* The project's report sessions read the constraints before the parasitics,
-  so the port budgets' reference registers are picked on unannotated timing.
-  On run 09 the flow's view of `rec_tready` to the skid register differed
-  from the sign-off's by at least 3.5 ps (runs/, run 09, section 5).
 * The floorplan check's routing-layer test looks at the wires of the
   database it reads, and the placed database that CI gives it has none, so
   it judges only the flow's layer settings. The sign-off's routing check
-  judged the layers of run 09's routed database.
+  judged the layers of run 10's routed database.
 * The placement check traces the chains of placement. The chains restitched
   after the tree are built by flow/scan_reorder.tcl to lengths within one
   flop, and it fails when it cannot close a chain or when a chain would end
   on a synchronizer's first stage. The scan shift simulation of the final
   netlist then shifts through all twelve.
+* The project's power estimate (`make power-estimate`) covers the clock
+  network alone, on the placement's wire estimate; the sign-off's power check
+  measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
 
@@ -139,7 +166,7 @@ Python 3. Only the ASAP7 kit is used.
 | tb/ | Self-checking top-level testbench |
 | formal/ | SBY proofs of the formatter survivor's equivalence and of the register flags |
 | tests/cases/ | Generated test cases (lane words, commands, expected records) |
-| tests/fourstate/, tests/scan/, tests/elaboration/ | Four-state reset simulation, scan shift simulation, engine-count elaboration check |
+| tests/fourstate/, tests/scan/, tests/elaboration/, tests/activity/ | Four-state reset simulation, scan shift simulation, engine-count elaboration check, clock-gate enable counts of the workload |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's own variant of `func` |
 | flow/ | OpenROAD-flow-scripts configuration and the project's own Tcl hooks |
 | signoff/ | Sign-off configuration and the locked limits |
@@ -158,6 +185,7 @@ Python 3. Only the ASAP7 kit is used.
 | `make views` | The hand-off views in build/views/: GDS, abstract LEF, standalone SDC and a Liberty model for each mode and corner, final netlist and SPEF, then reads every view back into check.log and fails if one does not match the database |
 | `make scan`, `make fourstate`, `make formal`, `make elaboration` | The scan shift simulation through all twelve chains, the four-state reset simulation, the SBY proofs, and the engine-count elaboration check |
 | `make flow-paths` | The five worst setup paths at SS under the flow's own constraints |
+| `make activity`, `make power-estimate`, `make power-split` | The clock gates' enable counts on the workload; the clock network's power on the tree database with those counts; the sign-off's per-instance power of the final database by unit and kind |
 | `make pin-order` | doc/pin_order.rst from the final database |
 | `make picture` | doc/images/layout.png from the final database |
 | `make cases` | Regenerates tests/cases/ from the reference model |
