@@ -196,7 +196,8 @@ it was:
 
 The ungated subtree starts about 50 ps later than in run 09 (239.6 to 304.4
 ps). The trunk buffer now drives six gates spread over the core instead of
-three, and its longer net delays every subtree. The repair added 3,466 hold
+three, and its longer net is the likely cause; its delay was not measured
+apart. The repair added 3,466 hold
 buffers at the tree (3,172 in run 09) and 174 at global route (123). Timing
 after the tree's repair was +37.2 ps setup at SS and +14.8 ps hold at FF.
 Global route had no overflow, and detailed routing ended with no violation
@@ -334,13 +335,23 @@ with the other figures of its limits.
    Wire length                              582,899 um             595,280 um           none
    =======================================  =====================  ===================  =============
 
-Setup, hold and skew all kept their margins. The 15 ps hold-repair margin
-and the flow's other repair settings stayed as they were, and no cell was
-downsized after routing. Two figures moved the other way:
+The lane clocks stayed at most 76.1 ps of insertion and 14.7 ps of skew at
+SS, and 48.3 ps and 10.9 ps at FF (doc/reports.rst). Setup, hold and skew
+all kept their margins. The 15 ps hold-repair margin of the tree and global
+route stayed as it was, the ECO stage's hold swaps aimed at 8 ps instead of
+3 ps (section 4.2), and no cell was downsized after routing. Three figures
+moved the other way:
 
-* The latest core_clk sink at SS moved 8.1 ps later, because the trunk
-  buffer drives six gates instead of three (section 4.1). It has 32 ps to the
-  350 ps cap.
+* The latest core_clk sink at SS moved 8.1 ps later. The ungated subtree
+  starts later than in run 09 (section 4.1), most likely because the trunk
+  buffer drives six gates instead of three; the trunk's own delay was not
+  measured apart. It has 32 ps to the 350 ps cap.
+* The ``rec_tready`` path to the skid register has +33.3 ps at SS against
+  +34.6 ps in run 09. Its reference register is now a hart-queue entry of
+  engine 2, 288.7 ps late at SS (274.0 ps in run 09), so the port budget
+  starts 14.7 ps later, while the ungated subtree that clocks the skid
+  register moved later as well (section 4.1). The path was not traced
+  further.
 * The SLVT share rose from 8.4% to 11.2%. The placed database already held
   8,844 SLVT cells against run 09's 6,319, so the rise comes from the timing
   repair of the placement stage on the new synthesis. The tree added 850 SLVT

@@ -105,8 +105,8 @@ for both modes, the flow to GDS with pins placed by interface, scan chains
 restitched by clock leaf after the tree, the ECO stage (Vt swaps, stronger
 drivers and split nets), the standalone hand-off views with their read-back,
 the placement checks and the early sign-off in CI, and the release sign-off
-of run 10. Release 1.1 kept every margin of release 1.0 (runs/, run 10,
-section 6).
+of run 10. Release 1.1 kept release 1.0's margins of setup, hold and
+core_clk skew (runs/, run 10, section 6).
 
 Open, and left as they are:
 
@@ -118,7 +118,7 @@ Open, and left as they are:
   repair lies between 0 and 15 ps (run 08).
 * core_clk's latest sink is at 317.9 ps at SS against 350 ps (309.8 ps in
   release 1.0). The trunk buffer drives six gates since release 1.1, and its
-  longer net delays every subtree.
+  longer net is the likely cause.
 * A mutant that only widens an entry gate's enable changes no port, because
   every entry also holds on its write enable, so the bench cannot catch it.
   None was drawn in run 10's mutant sample, and no proof of equivalence was
