@@ -177,7 +177,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of c3e4fc9 took 18.7 minutes with the machine otherwise idle (12 passed, 0 failed), and 34.7 minutes for b20d0ea while a flow build shared the machine. |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 9961ce9 (release 1.1 documents) took 26.9 minutes with the machine otherwise idle (12 passed, 0 failed). Every step of it, the single-threaded ones too, ran about 1.4 times as long as in the clean-clone run of c3e4fc9, which took 18.7 minutes, so that day's machine was slower. The flow lane, synthesis to detailed placement, is the critical path (24.5 minutes). |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
