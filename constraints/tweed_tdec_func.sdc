@@ -5,7 +5,13 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# The 1.0 GHz grade sets TDEC_CORE_PERIOD_PS to 1000; the lane clocks and
+# every port budget stay the same in both grades.
+set core_period 1250
+if {[info exists ::env(TDEC_CORE_PERIOD_PS)]} {
+  set core_period $::env(TDEC_CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 
@@ -45,7 +51,8 @@ set_output_delay {*}$core -min   0 [get_ports cfg_tready]
 
 # Record stream to the capture buffer. rec_tready is the one input that is not
 # registered: it drives the load enables of the output and skid registers
-# through buffers, which leaves 1250 - 550 - 40 = 660 ps inside.
+# through buffers, which leaves 1250 - 550 - 40 = 660 ps inside at 800 MHz and
+# 410 ps at 1.0 GHz.
 set_input_delay  {*}$core -max 550 [get_ports rec_tready]
 set_input_delay  {*}$core -min   0 [get_ports rec_tready]
 set_output_delay {*}$core -max 550 [get_ports {rec_tdata* rec_tkeep* rec_tuser* rec_tlast rec_tvalid}]
