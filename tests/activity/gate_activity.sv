@@ -36,7 +36,27 @@ module gate_activity;
     end
   end
 
+  // Entry gate enable against the entries' own write enables, every cycle,
+  // because a wider enable changes no port and no bench run can see it
+  int mismatches = 0;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_entry_check
+    always @(posedge tweed_tdec_tb.dut.core_clk) begin
+      logic written;
+      written = |tweed_tdec_tb.dut.g_engine[engine].u_engine.u_hart_queue.write0
+             || |tweed_tdec_tb.dut.g_engine[engine].u_engine.u_hart_queue.write1;
+      if (tweed_tdec_tb.dut.g_engine[engine].u_entry_gate.enable !== written) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          $display("ACTIVITY MISMATCH %0t engine %0d entry gate enable %b, entry writes %b",
+                   $time, engine, tweed_tdec_tb.dut.g_engine[engine].u_entry_gate.enable, written);
+        end
+      end
+    end
+  end
+
   final begin
+    $display("ACTIVITY entry gate mismatches %0d", mismatches);
     for (int engine = 0; engine < ENGINES; engine++) begin
       $display("ACTIVITY engine %0d cycles %0d engine_gate %0d entry_gate %0d",
                engine, cycles, engine_on[engine], entry_on[engine]);

@@ -37,10 +37,14 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # -----------------------------------------------------------------------------
 # Workload
 # -----------------------------------------------------------------------------
-timeout 600 "$build/obj/bench" +test=workload +period_ns=1.25 > "$build/run.log" 2>&1 \
+period=${ACTIVITY_PERIOD_NS:-1.25}
+timeout 600 "$build/obj/bench" +test=workload +period_ns=$period > "$build/run.log" 2>&1 \
   || fail "workload run did not finish, see $build/run.log"
 grep -q "^BENCH PASS" "$build/run.log" || fail "workload run did not pass, see $build/run.log"
-grep "^ACTIVITY " "$build/run.log" > "$build/activity.txt" || fail "no ACTIVITY lines"
+grep "^ACTIVITY engine " "$build/run.log" > "$build/activity.txt" || fail "no ACTIVITY lines"
+mismatches=$(sed -n 's/^ACTIVITY entry gate mismatches \([0-9]*\)$/\1/p' "$build/run.log")
+[ -n "$mismatches" ] || fail "no count of entry gate mismatches"
+[ "$mismatches" -eq 0 ] || fail "entry gate enable differs from the entry writes in $mismatches cycles"
 
 awk '{
   printf "ACTIVITY engine %s  engine gate %5.1f%%  entry gate %4.1f%%  (%d cycles)\n", $3, 100 * $7 / $5, 100 * $9 / $5, $5
