@@ -132,3 +132,38 @@ with the test or run that shows it holds.
    5   Shift-mode timing of the new gates is covered as    ``check_place`` in shift mode with no endpoint excused; the
        the engine gates' is                                README's open item on the conditional clock-gate arc
    ==  ==================================================  ==================================================================
+
+1.4 Review of the speed grade
+-----------------------------
+
+The plan for release 1.2, a grade with ``core_clk`` at 1.0 ns in the same
+layout, was reviewed by reading against the requirements, the specification,
+the released RTL, constraints and flow, the run records and the limits of the
+1.0 GHz grade. Finding 3 was confirmed by running the testbench of release 1.1
+at 1.0 ns. Its five findings are given below. Run 11's record gives the
+outcome of the tests that release 1.2's first part runs.
+
+.. table:: Review of the speed grade
+
+   ==  ==========================================  ========  ===============================================  ================================================
+   \#  Failing case                                Severity  Fix                                              Test or run
+   ==  ==========================================  ========  ===============================================  ================================================
+   1   The loop's worst path (+18.5 ps at 1.25     serious   Each hart's head entry is registered in stage R  Endpoint list of release 1.1 at 1.0 ns (run 11);
+       ns, about -230 ps at 1.0 ns) lies in stage            on the engine gate's clock, with the address     placed timing at 1.0 ns by stage; ``random``,
+       T, which the first plan was to load with              plus differential address formed there, and T    ``load``, ``backpressure`` and ``overflow`` at
+       stage N's adds                                        only selects (specification, section 10.4)       both periods
+   2   The port figures had no OCV or driving      serious   Port figures from release 1.1's layout at 1.0    Sign-off port slack and port skew at SS and FF
+       cell, and ``cfg_tready`` had no fix                   ns, the ``cfg_tready`` flop and gate at its      at 1.0 ns
+                                                             pin, a planned buffer tree for ``rec_tready``
+   3   The testbench of release 1.1 fails at 1.0   serious   Each failure traced to the bench or the RTL;     Every bench run passes at both periods, walk
+       ns: walk figure 1.2414, ``reset_core`` at             cases that depend on the clock ratio generated   figure at most 1.0 at each (run 11)
+       the watchdog, ``reset_lane`` without a                for each grade
+       resumed hart
+   4   A layout started near -50 ps with ideal     serious   The tree is built only at a placed WNS of about  Placed WNS at 1.0 ns, then WNS after the tree
+       clocks signs off near -85 to -100 ps                  +40 ps with ideal clocks, or 0 with release      (release 1.2's layout)
+                                                             1.1's subtree latencies (specification, section
+                                                             10.4)
+   5   The faster grade is not a drop-in for the   serious   The grade is a drop-in for outline, pins and     ``power_mw`` and ``ir_drop_pct`` of both
+       chip's power and IR budgets                           bumps only; the integration notes give each      configurations, in the integration notes
+                                                             grade's power and IR drop as requirements
+   ==  ==========================================  ========  ===============================================  ================================================

@@ -18,7 +18,7 @@ output comes from a flop, with the three exceptions given in section 1.2.
    ============  ===  ====  ========  =======================================================
    Port          Dir  Bits  Clock     Function
    ============  ===  ====  ========  =======================================================
-   core_clk      in   1               Core clock, 800 MHz
+   core_clk      in   1               Core clock, 800 MHz or 1.0 GHz by grade
    core_rst_n    in   1     async     Core reset, active low
    rx_clkN       in   1               Recovered clock of lane N (N = 0 to 3), 500 MHz
    rx_rst_nN     in   1     async     Reset of lane N's write side, active low
@@ -60,7 +60,8 @@ accepted or offered from logic in reset.
 
 ``rec_tready`` drives the load enables of the output register and of its
 one-beat skid register through buffers only. Both registers are placed at the
-east pins. The path has 1.25 - 0.55 - 0.04 = 0.66 ns at the slow corner.
+east pins. The path has 1.25 - 0.55 - 0.04 = 0.66 ns at the slow corner in
+the 800 MHz grade and 1.0 - 0.55 - 0.04 = 0.41 ns in the 1.0 GHz grade.
 
 2 Lane Words
 ============
@@ -365,7 +366,8 @@ release, and the lane reads as empty meanwhile.
    ==========  =======  ============================================================
    core_rst_n  40 ns    Synchronizer (2 core cycles), clock-gate latch (1), engine
                         pipeline (4), and the lane flush round trip (3 core and 3 rx
-                        cycles each way, 2 x (3 x 1.25 + 3 x 2.0) = 19.5 ns)
+                        cycles each way, 2 x (3 x 1.25 + 3 x 2.0) = 19.5 ns, or
+                        18 ns at 1.0 ns)
    rx_rst_nN   40 ns    Synchronizer (2 rx cycles) and the same round trip
    ==========  =======  ============================================================
 

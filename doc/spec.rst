@@ -302,16 +302,21 @@ record.
 8.1 Clocks
 ----------
 
-The five clocks are asynchronous to each other.
+The five clocks are asynchronous to each other. The block comes in two grades
+from one layout, which differ only in the functional period of ``core_clk``.
 
 .. table:: Clocks
 
-   =========  ==========  ==========  ==============================================
-   Clock      Functional  Scan shift  Source
-   =========  ==========  ==========  ==============================================
-   core_clk   1.25 ns     10 ns       Chip PLL, middle of the north edge
-   rx_clk0-3  2.0 ns      10 ns       Lane N's PHY, west edge beside its lane's pins
-   =========  ==========  ==========  ==============================================
+   =========  ==============  ==============  ==========  ==============================================
+   Clock      800 MHz grade   1.0 GHz grade   Scan shift  Source
+   =========  ==============  ==============  ==========  ==============================================
+   core_clk   1.25 ns         1.0 ns          10 ns       Chip PLL, middle of the north edge
+   rx_clk0-3  2.0 ns          2.0 ns          10 ns       Lane N's PHY, west edge beside its lane's pins
+   =========  ==============  ==============  ==========  ==============================================
+
+A lane line arrives every 1.6 core cycles in the 800 MHz grade and every 2.0
+in the 1.0 GHz grade. The uncertainties, port budgets, insertion and skew
+limits and Gray-bus bounds are the same in both grades.
 
 Every crossing is a two-flop synchronizer of a Gray pointer, a level or a
 toggle. Each lane has two Gray buses (write pointer to ``core_clk``, read
