@@ -11,6 +11,7 @@ from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import tdec_model  # noqa: E402
 from tdec_model import (  # noqa: E402
     CodeMap, Entry, HartTrack, LaneWriter, Packet, Timing,
     address_tag, diff_units_needed, encode_entry, entry_index, header,
@@ -19,7 +20,8 @@ from tdec_model import (  # noqa: E402
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     END_ICALL, END_RESERVED, FMT_SYNC, FMT_BRANCH, FMT_ADDRESS, ENGINES, HARTS,
     MAP_ENTRIES, MASK64, REC_CONTROL, REG_ID, REG_STATUS, REG_SYNC, REG_DROPS,
-    REG_BLOCKS, CORE_CYCLES_PER_LINE, marker_word, data_word, deskew, parse_packet, signed,
+    REG_BLOCKS, Ambiguous, Registers, decode, run_commands, marker_word, data_word, deskew,
+    parse_packet, signed,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -28,6 +30,23 @@ CASES = os.path.join(ROOT, "tests", "cases")
 LOW36 = (1 << 36) - 1
 CODE_BASE = 0x8000_0000
 REGION = 0x2_0000
+
+# Speed grades: folder suffix, core cycles a lane line, and the flag bit of a
+# case that holds at that grade only
+GRADES = (("", 1.6, 1 << 1), ("_1g", 2.0, 1 << 2))
+
+
+# =============================================================================
+# Speed grades
+# =============================================================================
+
+def set_ratio(ratio):
+    # The model reads the ratio from its module constant at every use
+    tdec_model.CORE_CYCLES_PER_LINE = ratio
+
+
+def cycles_per_line():
+    return tdec_model.CORE_CYCLES_PER_LINE
 
 
 # =============================================================================
@@ -553,7 +572,19 @@ def close_traffic(traffic, idle=16):
 
 def settle_line(drivers, margin=100):
     latest = max(driver.track.late_free for driver in drivers)
-    return int(latest / CORE_CYCLES_PER_LINE) + margin
+    return int(latest / cycles_per_line()) + margin
+
+
+def idle_harts(tracks, window, timing):
+    """Harts that wait for a packet between the window's first and last line."""
+    first = window[0] * cycles_per_line()
+    last = window[1] * cycles_per_line()
+    idle = []
+    for track in tracks:
+        if any(first <= start <= last and start < arrival + 2 * timing.jitter
+               for start, arrival in track.busy):
+            idle.append(track.hart.number)
+    return idle
 
 
 def make_drivers(harts, timing, code, walkers, syncs, entries, **options):
@@ -756,7 +787,8 @@ def case_workload():
         traffic.pad()
 
     # One-block loops in 64-bit address packets of three taken blocks each. At the
-    # full lane rate these offer 3.75 blocks a cycle, so the three engines set the pace.
+    # full lane rate these offer six blocks a column, 3.75 a cycle at 1.6 core
+    # cycles a lane line and 3.0 at 2.0.
     for turn in range(20):
         for driver in drivers:
             entry = code.codemap.lookup(driver.hart.address)
@@ -764,13 +796,8 @@ def case_workload():
                             branches=3, bits=0b111, diff=0, diff_units=1)
             driver.send(traffic, packet)
 
-    # Every hart must be walking from the window's start to its end
-    first = window_start * CORE_CYCLES_PER_LINE
-    last = window_end * CORE_CYCLES_PER_LINE
-    for driver in drivers:
-        for start, arrival in driver.track.busy:
-            if first <= start <= last:
-                assert start >= arrival + 2 * timing.jitter, "hart %d waits in the window" % driver.hart.number
+    idle = idle_harts([driver.track for driver in drivers], (window_start, window_end), timing)
+    assert not idle, "harts %s wait in the window" % idle
 
     close_traffic(traffic)
     lanes = writer.finish(length=settle_line(drivers))
@@ -1489,6 +1516,72 @@ CASE_BUILDERS = [case_smoke, case_workload, case_random, case_faults, case_overf
                  case_load, case_deskew_late, case_deskew_light, case_deskew_lead, case_reset,
                  case_parser, case_corners]
 
+# The workload keeps each hart's queue two to three packets deep at exactly
+# four cycles a slot, so its pacing holds at one ratio only. Every other case
+# is written once, and other_grade_faults holds it to every grade.
+GRADED_BUILDERS = [case_workload]
+
+
+def streams(records):
+    """Records by stream: hart number, link errors, configuration records."""
+    split = {}
+    for record in records:
+        first = record[0]
+        stream = first >> 9 & 0xF
+        if first >> 13 == REC_CONTROL and first >> 5 & 0xF == 1:
+            stream = "link"
+        elif first >> 13 == REC_CONTROL and first >> 5 & 0xF >= 2:
+            stream = "config"
+        split.setdefault(stream, []).append(record)
+    return split
+
+
+def other_grade_faults(case, records):
+    """What differs when a case written for 1.6 core cycles a lane line runs
+    at the other grades: its records in any stream, an uncertain queue drop,
+    or a hart that waits in the measurement window."""
+    faults = []
+    for _, ratio, _ in GRADES[1:]:
+        set_ratio(ratio)
+        try:
+            outcome = run_case(case.early, case.lanes, case.late, case.timing)
+            if streams(outcome.records) != streams(records):
+                faults.append("records differ at %.1f core cycles a lane line" % ratio)
+            if case.window[1] > case.window[0]:
+                codemap = CodeMap()
+                run_commands(case.early, codemap, Registers())
+                _, tracks = decode(case.lanes, codemap, case.timing)
+                idle = idle_harts(tracks, case.window, case.timing)
+                if idle:
+                    faults.append("harts %s wait in the window at %.1f core cycles a lane line"
+                                  % (idle, ratio))
+        except Ambiguous as error:
+            faults.append("%s at %.1f core cycles a lane line" % (error, ratio))
+    set_ratio(GRADES[0][1])
+    return faults
+
+
+def write_case(name, files, check):
+    """Writes a case folder, or with check lists the files that differ."""
+    differences = []
+    folder = os.path.join(CASES, name)
+    if not check:
+        os.makedirs(folder, exist_ok=True)
+    for file_name, text in sorted(files.items()):
+        path = os.path.join(folder, file_name)
+        if check:
+            try:
+                with open(path) as handle:
+                    same = handle.read() == text
+            except OSError:
+                same = False
+            if not same:
+                differences.append(os.path.relpath(path, ROOT))
+        else:
+            with open(path, "w") as handle:
+                handle.write(text)
+    return differences
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the decoder test cases.")
@@ -1498,29 +1591,32 @@ def main():
     args = parser.parse_args()
 
     differences = []
+    written = set()
     for builder in CASE_BUILDERS:
-        case = builder()
-        if args.only and case.name not in args.only:
-            continue
-        files, outcome = case_files(case)
-        folder = os.path.join(CASES, case.name)
-        if not args.check:
-            os.makedirs(folder, exist_ok=True)
-        for name, text in sorted(files.items()):
-            path = os.path.join(folder, name)
-            if args.check:
-                try:
-                    with open(path) as handle:
-                        same = handle.read() == text
-                except OSError:
-                    same = False
-                if not same:
-                    differences.append(os.path.relpath(path, ROOT))
-            else:
-                with open(path, "w") as handle:
-                    handle.write(text)
-        print("%-14s %6d lane lines %6d records" % (
-            case.name, len(case.lanes[0]), len(outcome.records)))
+        graded = builder in GRADED_BUILDERS
+        for suffix, ratio, flag in (GRADES if graded else GRADES[:1]):
+            set_ratio(ratio)
+            case = builder()
+            name = case.name + suffix
+            written.add(name)
+            if args.only and name not in args.only:
+                continue
+            if graded:
+                case.flags |= flag
+            files, outcome = case_files(case)
+            if not graded:
+                faults = other_grade_faults(case, outcome.records)
+                if faults:
+                    sys.exit("%s must be written for each grade: %s" % (name, "; ".join(faults)))
+            differences += write_case(name, files, args.check)
+            print("%-14s %6d lane lines %6d records" % (name, len(case.lanes[0]), len(outcome.records)))
+        set_ratio(GRADES[0][1])
+
+    # Every folder must come from the generator
+    if args.check and not args.only:
+        for name in sorted(os.listdir(CASES)):
+            if os.path.isdir(os.path.join(CASES, name)) and name not in written:
+                differences.append(os.path.relpath(os.path.join(CASES, name), ROOT))
 
     if differences:
         for path in differences:

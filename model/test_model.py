@@ -4,9 +4,10 @@
 
 import unittest
 
+from model import tdec_model
 from model.tdec_model import (
-    CodeMap, Entry, Hart, LaneWriter, Packet, address_tag, encode_entry,
-    entry_index, parse_packet, receive, run_case, run_commands, read_command,
+    Ambiguous, CodeMap, Entry, Hart, HartTrack, LaneWriter, Packet, Timing, address_tag,
+    encode_entry, entry_index, parse_packet, receive, run_case, run_commands, read_command,
     write_command, command_beats, Registers, HARTS,
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     FMT_SYNC, FMT_BRANCH, FMT_ADDRESS,
@@ -161,6 +162,50 @@ class FormatTest(unittest.TestCase):
         self.assertEqual(outcome.records, [(0xE023,), (0xC40C, 0x2000, 0, 0, 0),
                                            (0xE040, 0x0090, 0, 0, 0),
                                            (0xE040, 0x0010, 0, 0, 0)])
+
+
+# =============================================================================
+# Clock ratio and queue bounds
+# =============================================================================
+
+class RatioTest(unittest.TestCase):
+
+    def tearDown(self):
+        tdec_model.CORE_CYCLES_PER_LINE = 1.6
+
+    def test_column_time(self):
+        for ratio, time in ((1.6, 16.0), (2.0, 20.0)):
+            tdec_model.CORE_CYCLES_PER_LINE = ratio
+            writer = LaneWriter()
+            for _ in range(10):
+                writer.idle()
+            self.assertEqual(writer.data([0] * 8), time)
+
+    def queue(self, ratio, last_line):
+        """Five packets of 20 blocks on a one-block loop, on lines 0 to 3 and
+        last_line. The fourth takes the last place in the queue, and the
+        first leaves it after 80 cycles at the fastest pace, 328 at the
+        slowest."""
+        codemap = code((0x1000, END_BRANCH, 1, 4, 0))
+        track = HartTrack(HART, Timing())
+        track.hart = synced(0x1000)
+        packet = Packet(FMT_BRANCH, HART, count=20, branches=20, bits=(1 << 20) - 1)
+        for line in (0, 1, 2, 3, last_line):
+            track.packet(line * ratio, packet, codemap)
+        return track
+
+    def test_drop_at_both_ratios(self):
+        for ratio in (1.6, 2.0):
+            track = self.queue(ratio, 4)
+            self.assertEqual(track.drops, 1)
+            self.assertEqual(track.records[-1][1], error(7))
+
+    def test_drop_at_one_ratio(self):
+        # Line 45 is cycle 72 at 1.6, inside the first packet's fastest finish
+        # less the jitter, and cycle 90 at 2.0, where it may have left
+        self.assertEqual(self.queue(1.6, 45).drops, 1)
+        with self.assertRaises(Ambiguous):
+            self.queue(2.0, 45)
 
 
 if __name__ == "__main__":
