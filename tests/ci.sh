@@ -14,9 +14,9 @@ rm -f "$logs"/*.result
 # -----------------------------------------------------------------------------
 # Steps run side by side, so each leaves its line in a file of its own and the
 # count is taken from those files. A step that left no file has failed.
-steps=(model_tests cases_current elaboration fourstate formal
-       signoff_design signoff_bench signoff_coverage signoff_mutants
-       flow_place place_checks signoff_early)
+steps=(model_tests cases_current elaboration fourstate formal activity
+       signoff_design signoff_bench signoff_coverage signoff_mutants signoff_1g
+       flow_place place_checks signoff_early signoff_early_1g)
 
 step() {
   local name=$1
@@ -36,11 +36,12 @@ step() {
 # signoff exits 1 on FAIL only. PARTIAL is the best that --only and --early
 # can give, and a failed check listed in signoff/pending leaves the run OPEN
 # or PARTIAL, which may land. The verdict in report.json is read as well, to
-# catch a run that ended without one.
+# catch a run that ended without one. Each grade has its own configuration.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/tweed_tdec.toml --out "$out" "$@" || return 1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$config.toml" --out "$out" "$@" || return 1
   grep -Eq '"verdict": "(PASS|OPEN|PARTIAL)"' "$out/report.json"
 }
 
@@ -75,13 +76,18 @@ pin() {
   step elaboration   make --no-print-directory elaboration
   step fourstate     make --no-print-directory fourstate
   step formal        make --no-print-directory formal
+  step activity      make --no-print-directory activity
 
   # lock judges nothing in a clone without the locked copy beside it, and a
   # run that judges nothing fails, so lock goes with design
-  step signoff_design   signoff_step $logs/signoff_design   --only lock,design -j $function_threads
-  step signoff_bench    signoff_step $logs/signoff_bench    --only bench       -j $function_threads
-  step signoff_coverage signoff_step $logs/signoff_coverage --only coverage    -j $function_threads
-  step signoff_mutants  signoff_step $logs/signoff_mutants  --only mutants     -j $function_threads
+  step signoff_design   signoff_step tweed_tdec    $logs/signoff_design   --only lock,design -j $function_threads
+  step signoff_bench    signoff_step tweed_tdec    $logs/signoff_bench    --only bench       -j $function_threads
+  step signoff_coverage signoff_step tweed_tdec    $logs/signoff_coverage --only coverage    -j $function_threads
+  step signoff_mutants  signoff_step tweed_tdec    $logs/signoff_mutants  --only mutants     -j $function_threads
+
+  # The 1.0 GHz grade runs the same bench at its own period
+  step signoff_1g       signoff_step tweed_tdec_1g $logs/signoff_1g \
+                          --only lock,design,bench,coverage,mutants -j $function_threads
 ) &
 function_lane=$!
 
@@ -98,21 +104,29 @@ placed=build/flow/results/asap7/tweed_tdec/base/3_place.odb
   step flow_place make --no-print-directory "$(pwd -P)/build/flow/place.done"
 )
 
+# The placement checks are three single-threaded sessions, so the 1.0 GHz
+# grade's early sign-off shares the flow lane's CPUs with them.
 if grep -q '^PASS ' "$logs/flow_place.result"; then
   (
     pin "$flow_cpus"
     step place_checks make --no-print-directory place
   ) &
   place_checks=$!
+  (
+    pin "$flow_cpus"
+    step signoff_early_1g signoff_step tweed_tdec_1g $logs/signoff_early_1g --early "$placed" \
+      -j $((flow_threads - 3))
+  ) &
+  early_1g=$!
 
   wait "$function_lane"
   (
     pin "$function_cpus"
-    step signoff_early signoff_step $logs/signoff_early --early "$placed" -j $function_threads
+    step signoff_early signoff_step tweed_tdec $logs/signoff_early --early "$placed" -j $function_threads
   )
-  wait "$place_checks"
+  wait "$place_checks" "$early_1g"
 else
-  for name in place_checks signoff_early; do
+  for name in place_checks signoff_early signoff_early_1g; do
     echo "FAIL $name (no placed design)" | tee "$logs/$name.result"
   done
 fi
