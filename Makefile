@@ -187,6 +187,26 @@ flow-paths: $(BUILD)/final.done
 	python3 flow/worst_paths.py $(BUILD)/flow_paths.rpt 5 ps
 
 # ------------------------------------------------------------------------------
+# Speed grade timing
+# ------------------------------------------------------------------------------
+# The final database timed with core_clk at 1.0 ns at SS and FF, and at 1.25 ns
+# at SS to set beside the sign-off: failing endpoints by unit and slack band,
+# the worst path of each unit, the port groups and the clock gate enables, in
+# build/flow/grade/. Every run is made, and the target fails afterwards if one
+# of them failed.
+.PHONY: grade-timing
+grade-timing: $(BUILD)/final.done
+	failed=0; \
+	for run in slow:1000 fast:1000 slow:1250; do \
+	  TDEC_FLOW_DIR=$(CURDIR)/flow TDEC_DB=6_final.odb TDEC_SPEF=$(RESULTS)/6_final.spef \
+	    TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_flow.sdc TDEC_CORNER=$${run%:*} \
+	    TDEC_CORE_PERIOD_PS=$${run#*:} TDEC_GRADE_DIR=$(BUILD)/grade TDEC_FIGURES_DIR=$(BUILD)/grade \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_grade.tcl \
+	    RUN_LOG_NAME_STEM=report_grade_$${run%:*}_$${run#*:} || failed=1; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
 # The final layout's cells coloured by unit, for the README
