@@ -139,6 +139,29 @@ The drops of the two levels add, so the chip's IR budget must allow the block
 at least 2.2% of each rail, and the chip's own drop up to the bumps must fit
 in what the chip's limit leaves.
 
+The 1.0 GHz grade is a drop-in for the 800 MHz grade in its outline, pins and
+bump plan, but not in its power. The chip must plan each grade's power and IR
+share as given below. The 800 MHz figures are run 10's sign-off. The 1.0 GHz
+requirement is the plan's estimate, which stands until release 1.2's own
+layout is measured. Release 1.1's layout run at 1.0 ns (run 11, sign-off
+power and IR checks of the 1.0 GHz configuration on the workload) gave 83.1
+mW and a drop of 2.52% on VDD and 2.50% on VSS, within that estimate.
+
+.. table:: Power and IR drop by grade
+
+   ========  ========  ==================  ================  ================
+   Grade     Power     Cells and SRAM      IR drop on each   Source
+                       estimates           rail
+   ========  ========  ==================  ================  ================
+   800 MHz   67.3 mW   38.2 mW             2.2%              Run 10, sign-off
+   1.0 GHz   84 mW     48 mW               2.7%              Plan estimate
+   ========  ========  ==================  ================  ================
+
+The power is that of the workload, as above. The third column is the standard cells' power and the specification's SRAM
+estimates (2.5 mW for each 256x64 and 1.9 mW for each 128x64 and 64x64 at 1.0
+GHz), without the kit's Liberty power of the SRAMs, as for the 800 MHz grade
+above. At 1.0 GHz it was 24.8 + 23.3 = 48.1 mW on release 1.1's layout.
+
 3 Clocks
 ========
 
@@ -208,6 +231,12 @@ register.
 register through buffers only. ``cfg_tready`` and ``rec_tvalid`` fall as soon
 as ``core_rst_n`` is asserted, without a clock edge. In ``shift`` mode every
 port has 4.0 ns outside against 10 ns clocks.
+
+The budgets are the same in both grades, so at 1.0 GHz every ``core_clk``
+port has 250 ps less inside the block. Release 1.1's layout does not meet
+``rec_tready`` at 1.0 ns (specification, section 10.4.2). The views and
+figures of this document are the 800 MHz grade's until release 1.2's layout
+is built.
 
 4.2 Budgets as numbers
 ----------------------

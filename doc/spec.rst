@@ -520,3 +520,148 @@ macros), of which each engine with its hart queues and return stack took about
 ``ENGINES`` is 3. The block then walks three blocks a cycle, one for each
 engine, and its 11 macros are four code-map banks, three return stacks and four
 lane buffers.
+
+10.4 The 1.0 GHz grade
+----------------------
+
+The 1.0 GHz grade keeps the function, the four-cycle loop, the three engines,
+the macros, the outline, the pins and every limit except ``core_clk``'s period,
+so its timing is met by restructuring logic within the same cycle counts.
+Release 1.1's final layout timed at 1.0 ns (run 11) sets the work. At SS it
+fails on 4,829 ``core_clk`` endpoints with a worst slack of -231.5 ps and a TNS
+of -421.7 ns, while at FF every setup and hold check passes. The worst path
+of each failing unit at SS is given below, with its data path from the launch
+register's clock pin.
+
+.. table:: Release 1.1 at 1.0 ns, worst path of each failing unit at SS
+
+   ====================  =========  =========  =====  ===============================================
+   Unit                  Slack      Data path  Stage  Path
+   ====================  =========  =========  =====  ===============================================
+   Walk engine           -231.5 ps  1,161 ps   T      Head pointer ``first``, entry and hart
+                                                      multiplexers, 64-bit add into ``n_target``
+   Walk engine           -222.0 ps  1,132 ps   N      Head pointer ``first`` to the record group
+   Parser                -229.0 ps  1,172 ps          Unit size to ``unit_select``, the recurrence
+                                                      over the window
+   Configuration         -221.9 ps  1,143 ps   I      Engine request to the code-map write grant
+                                                      and the command pipeline
+   Formatter             -216.7 ps  570 ps            ``rec_tready`` to the skid register, after the
+                                                      port's 550 ps
+   Return stack          -171.5 ps  1,098 ps   N      ``n_start`` through the fall-through add to the
+                                                      top-of-stack registers
+   Hart queue            -156.3 ps  1,057 ps          Head pointer and parser packet to the entries'
+                                                      write enables
+   Lanes                 -80.0 ps   1,003 ps          Lane 0's head pointer to every lane's
+                                                      ``head_valid`` through the lock-step read
+   Deskew                -47.7 ps   966 ps            Lane head pointer to the marker check
+   Code-map bank 2       -39.5 ps   947 ps     I      Engine 0's request to the bank's address pins,
+                                                      through three hold buffers (377 ps)
+   ====================  =========  =========  =====  ===============================================
+
+Every other unit passes at SS: the response crossbar and the bank output
+registers (stage R) with at least +182 ps, the other banks' address pins with
+at least +188 ps, and the synchronizers.
+
+10.4.1 Budgets
+^^^^^^^^^^^^^^
+
+At 1.0 ns and SS a register-to-register path has 1,000 ps less 40 ps of setup
+uncertainty and about 25 ps of setup time. In release 1.1 the capture register
+of the worst paths sat 31 to 46 ps earlier on the tree than the launch
+register, and the flow lost about 19 ps between the tree's repair and
+sign-off. A data path, from the launch register's clock pin to the capture
+register's data pin at SS, is therefore given at most 850 ps, and the layout
+is started only when the placed design meets the rule of section 10.4.4. The
+loop's stage budgets below follow from this figure.
+
+.. table:: Code-map loop budgets at 1.0 ns, SS
+
+   =====  ===========================================================  ========  ==========================
+   Stage  Path                                                         Budget    Release 1.1 at 1.0 ns
+   =====  ===========================================================  ========  ==========================
+   I      Request register, bank select, arbitration, crossbar, pins   850 ps    663 to 947 ps
+   R      Macro read (240 ps derated) into the bank output register,   850 ps    passes by +182 ps
+          and the slot's head entry with the address plus
+          differential address into stage R registers
+   T      Response crossbar, hart selection of the stage R registers,  850 ps    1,161 ps
+          into the stage N registers
+   N      Hit check, decode, adds, selection, hart and record          850 ps    1,132 ps
+          registers, return stack top
+   =====  ===========================================================  ========  ==========================
+
+Each hart's head entry is registered in stage R on the engine gate's clock,
+and the sum of the hart's address and the packet's differential address is
+formed there. The entry gate's clock cannot serve, because a pop changes the
+head without a write. Both operands are final at the end of the hart's
+previous stage N, also after a lost slot or a replay, so the sum is ready one
+stage ahead of stage T, which then only selects among the four harts. The
+same holds for everything else that stage T forms from the hart alone, which
+fails at 1.0 ns too: the map bit and the empty-map flag (-183.2 and -179.6 ps)
+and the carry-select upper parts of the address (``n_fall_high_up`` and
+``n_taken_high_up``, -169.1 and -158.0 ps). These are formed in stage R as
+well. Stage N takes its head fields (count, map and format) from the same
+registers, which removes the head pointer from the record path. The loop stays
+exactly four cycles, so each engine keeps four harts and one block a cycle.
+
+Stage N needs work beyond the registered head. The hit check reaches the
+block count, the next request and the next lookup's kind through the fault
+decision (-212.7, -202.2 and -184.7 ps), and the return stack's registers are
+written from ``n_start`` through the fall-through add (-171.5 ps). Outside the
+loop, the hart queues' write enables, the parser's unit select, the
+configuration's write grant, the lock-step read of the lanes and bank 2's
+address pins fail as the first table shows. Each is brought within 850 ps by
+the RTL, or, for the hold buffers at bank 2, by the layout.
+
+10.4.2 Ports
+^^^^^^^^^^^^
+
+The port budgets do not change with the grade, so the time inside the block
+shrinks by 250 ps for every port timed against ``core_clk``. The measured
+port paths of release 1.1 at 1.0 ns are given below, with OCV and the
+constraints' driving cell.
+
+.. table:: Port paths at 1.0 ns
+
+   ==================================  ===========  ==========  =========  =========
+   Path                                Inside       Available   Slack SS   Slack FF
+   ==================================  ===========  ==========  =========  =========
+   ``rec_tready`` to skid registers    570.2 ps     410 ps      -216.7 ps  +60.7 ps
+   ``rec_tready`` to output registers  530.4 ps     410 ps      -177.3 ps  +100.9 ps
+   ``cfg_tready`` output               254.8 ps     335 ps      +78.9 ps   +187.3 ps
+   ``cfg_tdata``, ``cfg_tlast``,       203.3 ps     335 ps      +81.3 ps   +211.9 ps
+   ``cfg_tvalid`` inputs
+   Record outputs                      192.0 ps     410 ps      +209.9 ps  +309.0 ps
+   ==================================  ===========  ==========  =========  =========
+
+The output and skid registers stay at the record pins, and ``rec_tready``
+reaches the load enables of their 290 flops through a planned buffer tree,
+placed with the registers, in place of the repair and hold buffers that
+carried it in release 1.1 (a hold buffer at the port took 115.5 ps of the
+570.2 ps). The tree and the flops' setup time get about 370 ps at SS, which
+leaves about 40 ps for the flops' clock to arrive earlier than the reference
+register's (32 ps in release 1.1). A ready that loads fewer flops would put a multiplexer or a
+clock gate between a register and the ``rec_*`` pins, so it is not used. The
+``cfg_tready`` flop and its reset gate stay at the pin, where they meet the
+1.0 ns budget with +78.9 ps in release 1.1. The configuration inputs and the
+record outputs keep their registers at the pins.
+
+10.4.3 Clock-gate enables
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A gate's enable is captured at the gate, whose clock arrives a subtree
+earlier than the registers that launch the enable, so an enable path loses
+that subtree's delay: 141 to 163 ps at SS in release 1.1. Its data path
+therefore has at most 850 ps less the subtree delay, about 700 ps. Release 1.1's
+enables need 540 to 646 ps and pass at 1.0 ns with +117.6 ps or more at SS.
+An enable may not take on new terms that lengthen it past this budget.
+
+10.4.4 Starting the layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout of the 1.0 GHz grade is built at 1.0 ns. The clock tree is built
+only when the placed design's WNS at SS is at least +40 ps with ideal clocks,
+or at least 0 ps with release 1.1's subtree latencies applied to the
+registers, because release 1.1's worst paths lost 35 to 47 ps to capture
+registers on earlier leaves and about 19 ps between the tree's repair and
+sign-off. A placement below this is answered in the RTL, not by the tree or
+the router.
