@@ -35,6 +35,12 @@ REGION = 0x2_0000
 # case that holds at that grade only
 GRADES = (("", 1.6, 1 << 1), ("_1g", 2.0, 1 << 2))
 
+# The testbench's lane 2 clock runs at 1.990 ns against the 2.0 ns line, so it
+# comes back to the same phase against the lines and the 1.0 ns core_clk every
+# 199 lines. LANE2_LATE makes lane 2 the last lane of every column.
+LANE2_CYCLE = 199
+LANE2_LATE = (0, 0, 1, 0)
+
 
 # =============================================================================
 # Speed grades
@@ -47,6 +53,10 @@ def set_ratio(ratio):
 
 def cycles_per_line():
     return tdec_model.CORE_CYCLES_PER_LINE
+
+
+def one_gigahertz():
+    return cycles_per_line() == GRADES[1][1]
 
 
 # =============================================================================
@@ -1318,6 +1328,40 @@ def ring_coverage(lanes):
     return starts
 
 
+def shaped_packet(rng, hart, length):
+    """An unsynced packet of 3 to 6 units: a branch packet with a one-unit
+    map (3) or a two-unit map (4), or an address packet with a one-unit map
+    and 2 or 3 difference units."""
+    count = rng.randrange(1, 0x10000)
+    branches = rng.randrange(17, 32) if length == 4 else rng.randrange(17)
+    bits = rng.getrandbits(branches) if branches else 0
+    if length in (3, 4):
+        return Packet(FMT_BRANCH, hart, count=count, branches=branches, bits=bits)
+    units = length - 3
+    diff = signed(rng.getrandbits(16 * units), 16 * units)
+    return Packet(FMT_ADDRESS, hart, count=count, branches=branches, bits=bits, diff=diff,
+                  diff_units=units)
+
+
+def window_passes(rng, traffic, drivers, passes):
+    """The same packets in each pass through the parser ring: three-unit
+    packets up to and at ring unit 25, then a five-unit packet that crosses
+    into ring slot 0. The first pass starts at unit 0 with a four-unit
+    packet, the others at unit 1. Taken two at a time from the start of the
+    segment, the packet at unit 25 always leads its pair."""
+    turn = 0
+    for number in range(passes):
+        lengths = [4] + [3] * 6 if number == 0 else [3] * 7
+        for length in lengths + [3, 3, 5]:
+            driver = drivers[turn % len(drivers)]
+            turn += 1
+            time = traffic.now()
+            assert driver.room(time, 3), "hart %d has no room" % driver.hart.number
+            packet = shaped_packet(rng, driver.hart.number, length)
+            traffic.send(packet)
+            driver.track.packet(time, packet, driver.code.codemap)
+
+
 def scripted_packet(code, hart, bits, count=None):
     """A branch packet that walks from the hart's address with the given map
     bits, up to the branch that finds none left. With count given, the
@@ -1359,11 +1403,14 @@ def straight_chain(last, end_instructions):
 def case_parser():
     rng = random.Random(1011)
     code = Code(rng)
+    faster = one_gigahertz()
 
     # No lookups and rec_tready high, so every hart takes exactly four cycles a slot
     timing = Timing(cycles_per_slot=(4.0, 4.0), packet_overhead=0.0)
-    writer = LaneWriter()
-    traffic = Traffic(rng, writer, 0x60, spacing=(64, 72))
+    writer = LaneWriter(LANE2_LATE if faster else (0, 0, 0, 0))
+    lane3 = {"locked": not faster}
+    present = (lambda t: (True, True, True, lane3["locked"])) if faster else None
+    traffic = Traffic(rng, writer, 0x60, spacing=(64, 72), present=present)
     columns = {"data": 0}
     traffic.hooks.append(lambda t: columns.__setitem__("data", columns["data"] + 1))
     syncs = SyncAddresses()
@@ -1373,12 +1420,39 @@ def case_parser():
     traffic.idle(8)
     traffic.marker()
 
+    # At 1.0 GHz lane 3 locks just after the first marker column. Its segment
+    # is lost, and the next one reaches the parser as a backlog of about ten
+    # columns in consecutive cycles, so the parser works from a full window.
+    if faster:
+        lane3["locked"] = True
+        traffic.hold_marker()
+        for _ in range(6):
+            # Discarded with the segment
+            traffic.send(any_unsynced_packet(rng, rng.randrange(HARTS)))
+        traffic.end_segment()
+        traffic.marker()
+        columns["data"] = 0
+        window_passes(rng, traffic, drivers, 8)
+
     # Dense packets for out-of-sync harts, and packets cut off by a marker
     # column that sends the parser's start column to every ring slot
     for turn in range(8):
         send_unsynced(rng, traffic, drivers, traffic.line() + 200)
         cut_segment(rng, traffic, drivers, columns, turn % 4)
     send_unsynced(rng, traffic, drivers, traffic.line() + 200)
+
+    # At 1.0 GHz, away from the backlog, two columns reach the parser in
+    # consecutive cycles only where lane 2's clock crosses a core_clk edge
+    # between them, so a start column in ring slot 3 is placed at every line
+    # of lane 2's cycle.
+    if faster:
+        starts = []
+        for _ in range(LANE2_CYCLE):
+            cut_segment(rng, traffic, drivers, columns, 3)
+            starts.append(traffic.line())
+        missed = set(range(LANE2_CYCLE)) - {line % LANE2_CYCLE for line in starts}
+        assert not missed, "lane 2 lines %s have no start column" % sorted(missed)
+
     close_traffic(traffic)
     lanes = writer.finish(length=settle_line(drivers))
 
@@ -1517,9 +1591,11 @@ CASE_BUILDERS = [case_smoke, case_workload, case_random, case_faults, case_overf
                  case_parser, case_corners]
 
 # The workload keeps each hart's queue two to three packets deep at exactly
-# four cycles a slot, so its pacing holds at one ratio only. Every other case
-# is written once, and other_grade_faults holds it to every grade.
-GRADED_BUILDERS = [case_workload]
+# four cycles a slot, so its pacing holds at one ratio only. The parser case
+# needs a backlog and its own cut lines at 2.0 to reach the same parser states
+# as at 1.6. Every other case is written once, and other_grade_faults holds it
+# to every grade.
+GRADED_BUILDERS = [case_workload, case_parser]
 
 
 def streams(records):

@@ -181,6 +181,22 @@ class RatioTest(unittest.TestCase):
                 writer.idle()
             self.assertEqual(writer.data([0] * 8), time)
 
+    def test_column_time_of_late_lane(self):
+        # Lane 2 one line behind and lane 3 without the first marker: the
+        # deskew aligns on the second marker, and the packet's column counts
+        # from lane 2's line 67
+        tdec_model.CORE_CYCLES_PER_LINE = 2.0
+        writer = LaneWriter((0, 0, 1, 0))
+        writer.marker(5, present=(True, True, True, False))
+        for _ in range(64):
+            writer.data([0] * 8)
+        writer.marker(6)
+        writer.data(Packet(FMT_SYNC, 1, address=0x1234).units() + [0, 0, 0])
+        arrivals, aligned = receive(writer.finish())
+        self.assertTrue(aligned)
+        self.assertEqual([(a.kind, a.time, a.packet.hart) for a in arrivals],
+                         [("packet", 134.0, 1)])
+
     def queue(self, ratio, last_line):
         """Five packets of 20 blocks on a one-block loop, on lines 0 to 3 and
         last_line. The fourth takes the last place in the queue, and the
