@@ -567,7 +567,7 @@ at least +188 ps, and the synchronizers.
 
 At 1.0 ns and SS a register-to-register path has 1,000 ps less 40 ps of setup
 uncertainty and about 25 ps of setup time. In release 1.1 the capture register
-of the worst paths sat 31 to 46 ps earlier on the tree than the launch
+of the worst paths sat 23 to 46 ps earlier on the tree than the launch
 register, and the flow lost about 19 ps between the tree's repair and
 sign-off. A data path, from the launch register's clock pin to the capture
 register's data pin at SS, is therefore given at most 850 ps, and the layout

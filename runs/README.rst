@@ -16,7 +16,9 @@ The RTL was frozen at commit d20bf17 from run 07 on. Runs 05 to 07 changed
 only constraints, flow scripts and the power grid, and a later RTL change needs
 a reason from a report, a review or a failing test. Run 10 changed the RTL at
 commit ea0b359, adding the hart-queue entry gates, for the standard-cell
-power report of release 1.0.
+power report of release 1.0. Run 11 builds nothing: it judges run 10's
+layout with the 1.0 GHz grade's configuration, so its WNS and TNS are at
+1.0 ns.
 
 .. table:: Runs
 
@@ -33,4 +35,5 @@ power report of release 1.0.
    08   Pin order, leaf-ordered chains  tree       +0.022  0.0     +0.015  n/a       n/a    16,748
    09   Release 1.0 build               sign-off   +0.008  0.0     +0.007  0         0/0    17,153
    10   Entry clock gates, release 1.1  sign-off   +0.018  0.0     +0.008  0         0/0    17,217
+   11   Run 10's layout at 1.0 ns       sign-off   -0.232  -421.7  +0.008  n/a       n/a    17,217
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========

@@ -6,8 +6,9 @@ lanes on markers, cuts the 128-bit stream into packets, and walks each hart's
 program through a code map of basic blocks with three interleaved walk engines.
 The reconstructed program flow leaves as 16-bit record slots on a 128-bit
 AXI4-Stream. Register accesses and code-map loads arrive in band on a 64-bit
-AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 at an 800 MHz core
-clock, with 11 SRAM macros.
+AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 with 11 SRAM
+macros, signed off at an 800 MHz core clock. A 1.0 GHz grade of the same
+layout is in preparation as release 1.2.
 
 ![Final layout of release 1.1, cells coloured by unit](doc/images/layout.png)
 
@@ -33,14 +34,28 @@ levels and faults had nothing to judge (ASAP7 has no antenna rules, and the
 block has no ECO configuration, hardened level or planted fault). In both
 runs the project's clock, Gray-bus, Vt and utilization reports and the
 four-state, scan shift and formal runs passed, and `make views` built the
-hand-off views and read every one back. Nothing stands in signoff/pending or
-tb/pending.
+hand-off views and read every one back. Nothing of the 800 MHz configuration
+stands in signoff/pending or tb/pending. The 1.0 GHz configuration's three
+rows there are its setup misses on release 1.1's layout and its figures,
+which are not recorded until a layout is built for that grade.
 
 Release 1.1 cuts the standard cells' power on the workload from 25.46 mW to
 19.68 mW with a clock gate over each engine's hart-queue entries, at
 unchanged function, rate, clocks, modes, outline and pins. It is an RTL
 change after the freeze of release 1.0, made for that release's power report
 (runs/, run 10).
+
+Release 1.2 is a 1.0 GHz grade of the block (core_clk at 1.0 ns in `func`),
+judged with release 1.1 by a second configuration, signoff/tweed_tdec_1g.toml,
+which includes the locked 1.0 GHz limits. Its first part is done and is
+recorded as run 11. The testbench and the cases hold at both periods. With
+them the function checks of both configurations pass at commit 7981bd0 (29 of
+30 mutants caught at each grade), and the gate-level runs of both on release
+1.1's netlists pass at 334c74d (24 of 24 each). Release 1.1's layout was timed
+at 1.0 ns, and the specification (section 10.4) states the grade's budgets
+and the RTL work that the list sets. The 1.0 GHz grade is not signed off:
+release 1.1's layout misses setup at 1.0 ns by 231.5 ps at SS on 4,829
+endpoints, and no RTL has been changed for timing yet.
 
 The DRC deck ran on the windows that the sign-off draws, not on the whole
 die. Timing, power and IR drop rest on typical-only SRAM views with a 10%
@@ -94,12 +109,34 @@ The table gives each target against run 10 (release 1.1, records in runs/).
 | Four-state reset | no unknown control output | pass, with and without traffic | tests/fourstate (`make fourstate`) |
 | Cells | about 50,000 planned | 86,763 after synthesis, 86,988 placed | sign-off size |
 
+### The 1.0 GHz grade
+
+The table gives the 1.0 GHz configuration's figures against run 11, which
+judged release 1.1's RTL and layout at 1.0 ns. The function figures come from
+`signoff run --only lock,design,bench,coverage,mutants` at commit 7981bd0, and
+the layout figures from the whole sign-off of release 1.1's final database at
+commit 2244406, whose RTL and flow are those of eff2191. The other limits are
+the 800 MHz grade's.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Walk cycles per block, slowest engine | at most 1.0 | 1.000 (5,760 blocks in 5,760 cycles) | `+test=workload` on `workload_1g`, sign-off bench |
+| Parser cycles per 128-bit word | at most 1.6 | 1.000 | `+test=workload`, sign-off bench |
+| Testbench runs on RTL and netlists | all pass | 12 of 12; 24 of 24 gate-level on release 1.1's netlists (commit 334c74d) | sign-off bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20) | sign-off mutants |
+| Line / branch coverage | 90% / 90% | 99.1% / 98.3% | sign-off coverage |
+| Setup, func, SS | WNS at least 0 | -231.5 ps, 4,829 endpoints, TNS -421.7 ns (release 1.1's layout) | sign-off slack; the same in `flow/report_grade.tcl` |
+| Setup, func, TT | WNS at least 0 | -33.4 ps on `rec_tready`, 49 endpoints | sign-off slack |
+| Setup, func, FF / hold, FF | WNS at least 0 | +60.7 ps / +8.2 ps | `flow/report_grade.tcl`; hold also sign-off slack |
+| Static IR drop, VDD / VSS | 3% each | 2.52% / 2.50% (release 1.1's layout) | sign-off ir |
+| Total power on the workload | none | 83.07 mW: 24.83 standard cells, 58.24 SRAMs | sign-off power, estimate |
+
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents, the pin
 orders and the clock and Gray-bus report generated from the release build,
-the plan review tables, the reference model with twelve generated cases, the
-RTL of every unit, the testbench with twelve runs (locked as of release 1.0),
+the plan review tables, the reference model with fourteen generated cases (twelve, and the workload and parser cases again for the 1.0 GHz grade), the
+RTL of every unit, the testbench with twelve runs at both grades,
 the formal proofs, the four-state, scan and elaboration checks, constraints
 for both modes, the flow to GDS with pins placed by interface, scan chains
 restitched by clock leaf after the tree, the ECO stage (Vt swaps, stronger
@@ -121,8 +158,25 @@ Open, and left as they are:
   longer net is the likely cause.
 * A mutant that only widens an entry gate's enable changes no port, because
   every entry also holds on its write enable, so the bench cannot catch it.
-  None was drawn in run 10's mutant sample, and no proof of equivalence was
-  made for one.
+  `make activity` now checks every cycle of the workload that each entry
+  gate's enable is the OR of its engine's entry write enables, and it failed
+  on a copy with a widened enable (run 11, section 5). The sign-off's mutant
+  sample has still drawn none.
+* The 1.0 GHz grade is not signed off. Release 1.1's layout misses setup at
+  1.0 ns by 231.5 ps at SS (4,829 endpoints, most of them in the walk
+  engines, their hart queues and return stacks, the configuration, the
+  formatter's `rec_tready` registers and the parser), and by 33.4 ps at the
+  typical corner on `rec_tready`. The RTL push, a layout built at 1.0 ns and
+  that grade's hand-off views are the next work. Until then the 1.0 GHz
+  requirement on the chip's power and IR budget is the plan's estimate.
+* At 1.0 GHz the testbench's lanes 0 and 3 keep one phase against
+  `core_clk`, because their 2.000 ns clocks are exact multiples of 1.0 ns.
+  Lanes 1 and 2 drift through every phase at both grades.
+* `parser_1g` catches parser mutant 23 only through a sweep of lane 2's
+  clock phase, which rests on the testbench's 1.990 ns lane 2 period.
+* The testbench allows a resumed hart's sync packet 10 ns after a lane
+  reset's release, while the interface lets the lane flush drop words up to
+  12 ns after it. No run has failed on the difference.
 * OpenSTA in the installed OpenROAD disables an ASAP7 ICG cell's default CLK
   to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
   1 and carrying only the falling edge, is in force. In shift mode the
@@ -148,6 +202,11 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
+* CI takes 26.3 minutes on this machine against its aim of 20, and release
+  1.0's CI takes 24.3 there. Stopping its flow at global placement, all that
+  the requirements ask of it, would save about 6.8 minutes, but the
+  placement checks would then read an unlegalized database; this was not
+  tried.
 
 ## Tools
 
@@ -169,7 +228,7 @@ Python 3. Only the ASAP7 kit is used.
 | tests/fourstate/, tests/scan/, tests/elaboration/, tests/activity/ | Four-state reset simulation, scan shift simulation, engine-count elaboration check, clock-gate enable counts of the workload |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's own variant of `func` |
 | flow/ | OpenROAD-flow-scripts configuration and the project's own Tcl hooks |
-| signoff/ | Sign-off configuration and the locked limits |
+| signoff/ | Sign-off configurations of both grades, the locked limits and the list of open items |
 | doc/ | Specification, interface, plan review, integration notes, pin orders, clock and Gray-bus report |
 | runs/ | Table and records of the runs that decided something |
 
@@ -177,7 +236,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, then `signoff run --only` lock and design, bench, coverage, mutants) on 7 CPUs beside the flow through placement on 8, then the three placement checks side by side and `signoff run --early` on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 9961ce9 (release 1.1 documents) took 26.9 minutes with the machine otherwise idle (12 passed, 0 failed). Every step of it, the single-threaded ones too, ran about 1.4 times as long as in the clean-clone run of c3e4fc9, which took 18.7 minutes, so that day's machine was slower. The flow lane, synthesis to detailed placement, is the critical path (24.5 minutes). |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the entry-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 334c74d took 26.3 minutes on an otherwise idle machine (15 passed, 0 failed), against the aim of 20. On the same machine and day release 1.0 (c3e4fc9) took 24.3 minutes, against 18.7 on an earlier day, so most of the excess is the machine's. The 2.1 minutes more than release 1.0 are in the flow lane, the critical path, where global placement runs more routability rounds on release 1.1's netlist (runs/, run 11, section 8). |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
@@ -185,6 +244,8 @@ Python 3. Only the ASAP7 kit is used.
 | `make views` | The hand-off views in build/views/: GDS, abstract LEF, standalone SDC and a Liberty model for each mode and corner, final netlist and SPEF, then reads every view back into check.log and fails if one does not match the database |
 | `make scan`, `make fourstate`, `make formal`, `make elaboration` | The scan shift simulation through all twelve chains, the four-state reset simulation, the SBY proofs, and the engine-count elaboration check |
 | `make flow-paths` | The five worst setup paths at SS under the flow's own constraints |
+| `make grade-timing` | The final database timed at 1.0 ns at SS and FF and at 1.25 ns at SS: failing endpoints by unit and slack band, each unit's worst path and loop stage, the port paths and the clock-gate enables |
+| `make signoff-1g` | `signoff run signoff/tweed_tdec_1g.toml` on the final database, the 1.0 GHz grade's sign-off |
 | `make activity`, `make power-estimate`, `make power-split` | The clock gates' enable counts on the workload; the clock network's power on the tree database with those counts; the sign-off's per-instance power of the final database by unit and kind |
 | `make pin-order` | doc/pin_order.rst from the final database |
 | `make picture` | doc/images/layout.png from the final database |
