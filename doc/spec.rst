@@ -114,14 +114,17 @@ address in time for the hart's next slot.
 
 .. table:: Lookup stages
 
-   =====  =============================================================
+   =====  =====================================================================
    Stage  Work
-   =====  =============================================================
+   =====  =====================================================================
    I      Bank select, arbitration, request crossbar to the bank's pins
-   R      Bank read into the bank's output register
-   T      Response crossbar into the engine's response register
-   N      Hit check, entry decode, next address, return stack, records
-   =====  =============================================================
+   R      Bank read into the bank's output register, and the hart's address,
+          head entry and walk state into the engine's stage R registers
+   T      Response crossbar, the entry's tag and count checks and low adds,
+          and from the stage R registers the address plus differential
+          address, the carry-select upper parts, the map bit and the count
+   N      Fault decision, next address, return stack, records
+   =====  =====================================================================
 
 A slot does nothing for a hart with no packet. A sync packet and a loss mark
 take a slot without a lookup.

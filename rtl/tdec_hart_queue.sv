@@ -32,10 +32,14 @@ module tdec_hart_queue
   output logic [HARTS_PER_ENG-1:0]          overflow_pending,
   output logic [HARTS_PER_ENG-1:0]          loss_pending,
 
-  // Head and marks as they will be after this cycle
-  output logic [HARTS_PER_ENG-1:0]          next_head_valid,
-  output logic [HARTS_PER_ENG-1:0]          next_head_sync,
-  output logic [HARTS_PER_ENG-1:0]          next_marked,
+  // Head and marks as they will be after this cycle, once for a hart that
+  // keeps its head and once for the hart in slot if it pops
+  output logic [HARTS_PER_ENG-1:0]          kept_valid,
+  output logic [HARTS_PER_ENG-1:0]          kept_sync,
+  output logic [HARTS_PER_ENG-1:0]          kept_marked,
+  output logic [HARTS_PER_ENG-1:0]          popped_valid,
+  output logic [HARTS_PER_ENG-1:0]          popped_sync,
+  output logic [HARTS_PER_ENG-1:0]          popped_marked,
   output logic                              busy
 );
 
@@ -78,6 +82,9 @@ module tdec_hart_queue
   logic   [HARTS_PER_ENG-1:0][1:0]             first;
   logic   [HARTS_PER_ENG-1:0][2:0]             level;
   logic   [HARTS_PER_ENG-1:0]                  head_valid;
+  logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] tail_select;
+  logic   [HARTS_PER_ENG-1:0]                  full;
+  logic   [HARTS_PER_ENG-1:0]                  one_free;
 
   logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] write0;
   logic   [HARTS_PER_ENG-1:0][QUEUE_DEPTH-1:0] write1;
@@ -91,32 +98,36 @@ module tdec_hart_queue
 
   // Space is judged on the level at the start of the cycle, so an entry that
   // the engine frees is offered again from the next cycle. Marks of a cycle go
-  // on the last entry after that cycle's arrivals.
+  // on the last entry after that cycle's arrivals. The write enables come from
+  // a registered one-hot tail and registered space flags, because they load
+  // every entry bit and must not wait for the head pointer's add.
+  logic [HARTS_PER_ENG-1:0][1:0] accepted;
+
   always_comb begin
     for (int h = 0; h < HARTS_PER_ENG; h++) begin
       logic       arrive0;
       logic       arrive1;
       logic       accept0;
       logic       accept1;
-      logic [1:0] tail;
       logic [1:0] last;
 
       arrive0 = packet_valid[0] && packet[0].hart == {2'(INDEX), 2'(h)};
       arrive1 = packet_valid[1] && packet[1].hart == {2'(INDEX), 2'(h)};
-      accept0 = arrive0 && level[h] != 3'(QUEUE_DEPTH);
-      accept1 = arrive1 && level[h] + 3'(accept0) != 3'(QUEUE_DEPTH);
-      tail    = first[h] + level[h][1:0];
+      accept0 = arrive0 && !full[h];
+      accept1 = arrive1 && !full[h] && !(one_free[h] && accept0);
 
-      filled[h]  = level[h] + 3'(accept0) + 3'(accept1);
-      last       = first[h] + filled[h][1:0] - 2'd1;
-      dropped[h] = 2'(arrive0 && !accept0) + 2'(arrive1 && !accept1);
-      popping[h] = pop && slot == 2'(h);
+      accepted[h] = 2'(accept0) + 2'(accept1);
+      filled[h]   = level[h] + 3'(accepted[h]);
+      last        = first[h] + filled[h][1:0] - 2'd1;
+      dropped[h]  = 2'(arrive0 && !accept0) + 2'(arrive1 && !accept1);
+      popping[h]  = pop && slot == 2'(h);
 
       overflow_mark_next[h] = overflow_mark[h];
       loss_mark_next[h]     = loss_mark[h];
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        write0[h][k] = accept0 && tail == 2'(k);
-        write1[h][k] = accept1 && tail + 2'(accept0) == 2'(k);
+        write0[h][k] = accept0 && tail_select[h][k];
+        write1[h][k] = accept1 && (accept0 ? tail_select[h][(k + QUEUE_DEPTH - 1) % QUEUE_DEPTH]
+                                           : tail_select[h][k]);
         if (write0[h][k] || write1[h][k]) begin
           overflow_mark_next[h][k] = 1'b0;
           loss_mark_next[h][k]     = 1'b0;
@@ -146,23 +157,34 @@ module tdec_hart_queue
     end
   end
 
-  // Next head, with this cycle's pop and arrivals
+  // Next head, with this cycle's arrivals, kept or popped. The engine picks
+  // one with its pop, which it decides late in stage N.
+  function automatic logic [1:0] format_at(int h, logic [1:0] position);
+    logic [1:0] format;
+    format = entry[h][position].format;
+    if (write1[h][position]) begin
+      format = arriving[1].format;
+    end else if (write0[h][position]) begin
+      format = arriving[0].format;
+    end
+    return format;
+  endfunction
+
   always_comb begin
     for (int h = 0; h < HARTS_PER_ENG; h++) begin
-      logic [1:0] first_next;
-      logic [1:0] format_next;
+      logic overflow_kept;
+      logic loss_kept;
 
-      first_next  = first[h] + 2'(popping[h]);
-      format_next = entry[h][first_next].format;
-      if (write1[h][first_next]) begin
-        format_next = arriving[1].format;
-      end else if (write0[h][first_next]) begin
-        format_next = arriving[0].format;
-      end
+      overflow_kept = overflow_pending[h] && !(clear_marks && slot == 2'(h));
+      loss_kept     = loss_pending[h] && !(clear_marks && slot == 2'(h))
+                   || loss && filled[h] == 3'd0;
 
-      next_head_valid[h] = filled[h] != 3'(popping[h]);
-      next_head_sync[h]  = format_next == SYNC;
-      next_marked[h]     = overflow_pending_next[h] || loss_pending_next[h];
+      kept_valid[h]    = filled[h] != 3'd0;
+      kept_sync[h]     = format_at(h, first[h]) == SYNC;
+      kept_marked[h]   = overflow_kept || loss_kept;
+      popped_valid[h]  = filled[h] != 3'd1;
+      popped_sync[h]   = format_at(h, first[h] + 2'd1) == SYNC;
+      popped_marked[h] = kept_marked[h] || overflow_mark_next[h][first[h]] || loss_mark_next[h][first[h]];
     end
   end
 
@@ -183,6 +205,30 @@ module tdec_hart_queue
       loss_mark        <= loss_mark_next;
       overflow_pending <= overflow_pending_next;
       loss_pending     <= loss_pending_next;
+    end
+  end
+
+  // Tail and space flags, kept in step with first and level
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int h = 0; h < HARTS_PER_ENG; h++) begin
+        tail_select[h] <= QUEUE_DEPTH'(1);
+      end
+      full     <= '0;
+      one_free <= '0;
+    end else begin
+      for (int h = 0; h < HARTS_PER_ENG; h++) begin
+        logic [2:0] level_next;
+
+        level_next = filled[h] - 3'(popping[h]);
+        case (accepted[h])
+          2'd1:    tail_select[h] <= {tail_select[h][QUEUE_DEPTH-2:0], tail_select[h][QUEUE_DEPTH-1]};
+          2'd2:    tail_select[h] <= {tail_select[h][QUEUE_DEPTH-3:0], tail_select[h][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+          default: tail_select[h] <= tail_select[h];
+        endcase
+        full[h]     <= level_next == 3'(QUEUE_DEPTH);
+        one_free[h] <= level_next == 3'(QUEUE_DEPTH - 1);
+      end
     end
   end
 

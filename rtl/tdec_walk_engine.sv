@@ -54,9 +54,12 @@ module tdec_walk_engine
   logic [HARTS_PER_ENG-1:0][1:0]  head_diff_units;
   logic [HARTS_PER_ENG-1:0]       overflow_pending;
   logic [HARTS_PER_ENG-1:0]       loss_pending;
-  logic [HARTS_PER_ENG-1:0]       next_head_valid;
-  logic [HARTS_PER_ENG-1:0]       next_head_sync;
-  logic [HARTS_PER_ENG-1:0]       next_marked;
+  logic [HARTS_PER_ENG-1:0]       kept_valid;
+  logic [HARTS_PER_ENG-1:0]       kept_sync;
+  logic [HARTS_PER_ENG-1:0]       kept_marked;
+  logic [HARTS_PER_ENG-1:0]       popped_valid;
+  logic [HARTS_PER_ENG-1:0]       popped_sync;
+  logic [HARTS_PER_ENG-1:0]       popped_marked;
   logic                           queue_busy;
   logic [1:0]                     n_hart;
   logic                           packet_done;
@@ -82,9 +85,12 @@ module tdec_walk_engine
     .head_diff_units  (head_diff_units),
     .overflow_pending (overflow_pending),
     .loss_pending     (loss_pending),
-    .next_head_valid  (next_head_valid),
-    .next_head_sync   (next_head_sync),
-    .next_marked      (next_marked),
+    .kept_valid       (kept_valid),
+    .kept_sync        (kept_sync),
+    .kept_marked      (kept_marked),
+    .popped_valid     (popped_valid),
+    .popped_sync      (popped_sync),
+    .popped_marked    (popped_marked),
     .busy             (queue_busy)
   );
 
@@ -126,7 +132,12 @@ module tdec_walk_engine
     end
   end
 
-  // Marks come before the head packet
+  // Marks come before the head packet. The queue gives the head both kept
+  // and popped, and the pop picks one last.
+  logic ahead_head_valid;
+  logic ahead_head_sync;
+  logic ahead_marked;
+
   always_comb begin
     ahead_sync = in_sync[n_hart];
     if (sync_set) begin
@@ -136,10 +147,20 @@ module tdec_walk_engine
       ahead_sync = 1'b0;
     end
 
-    ahead_valid = next_head_valid[n_hart] || next_marked[n_hart];
-    if (next_marked[n_hart]) begin
+    if (packet_done) begin
+      ahead_head_valid = popped_valid[n_hart];
+      ahead_head_sync  = popped_sync[n_hart];
+      ahead_marked     = popped_marked[n_hart];
+    end else begin
+      ahead_head_valid = kept_valid[n_hart];
+      ahead_head_sync  = kept_sync[n_hart];
+      ahead_marked     = kept_marked[n_hart];
+    end
+
+    ahead_valid = ahead_head_valid || ahead_marked;
+    if (ahead_marked) begin
       ahead_kind = KIND_MARK;
-    end else if (next_head_sync[n_hart]) begin
+    end else if (ahead_head_sync) begin
       ahead_kind = KIND_SYNC;
     end else if (ahead_sync) begin
       ahead_kind = KIND_LOOKUP;
@@ -189,6 +210,40 @@ module tdec_walk_engine
     end
   end
 
+  // The hart's head entry and state, final since its last stage N, are
+  // selected here, so that stage T computes from registers alone. These
+  // registers run on the engine gate's clock, because a pop changes the head
+  // without an entry write.
+  logic [HARTS_PER_ENG-1:0][63:0] stack_top;
+  logic [HARTS_PER_ENG-1:0]       stack_empty;
+  logic [63:0]                    t_start;
+  logic [1:0]                     t_format;
+  logic [15:0]                    t_count;
+  logic [4:0]                     t_branches;
+  logic [30:0]                    t_map;
+  logic [63:0]                    t_packet_address;
+  logic [1:0]                     t_diff_units;
+  logic                           t_started;
+  logic [15:0]                    t_remaining;
+  logic [4:0]                     t_position;
+  logic [8:0]                     t_run;
+  logic                           t_stack_empty;
+
+  always_ff @(posedge clk) begin
+    t_start          <= address[r_hart];
+    t_format         <= head_format[r_hart];
+    t_count          <= head_count[r_hart];
+    t_branches       <= head_branches[r_hart];
+    t_map            <= head_map[r_hart];
+    t_packet_address <= head_address[r_hart];
+    t_diff_units     <= head_diff_units[r_hart];
+    t_started        <= started[r_hart];
+    t_remaining      <= remaining[r_hart];
+    t_position       <= position[r_hart];
+    t_run            <= run[r_hart];
+    t_stack_empty    <= stack_empty[r_hart];
+  end
+
   // ---------------------------------------------------------------------------
   // Stage T
   // ---------------------------------------------------------------------------
@@ -232,29 +287,47 @@ module tdec_walk_engine
     end
   end
 
-  // Everything stage N needs that does not depend on the entry
-  logic [HARTS_PER_ENG-1:0][63:0] stack_top;
-  logic [HARTS_PER_ENG-1:0]       stack_empty;
-  logic [4:0]                     t_position;
-  logic [30:0]                    t_map;
+  // Everything stage N needs, from the stage R registers and the entry
+  logic [15:0] t_count_left;
+  logic        t_entry_valid;
+  logic [2:0]  t_entry_end;
+  logic [5:0]  t_instructions;
+  logic [7:0]  t_bytes;
+  logic [20:0] t_offset;
+  logic [24:0] t_tag;
 
-  assign t_position = position[t_hart];
-  assign t_map      = head_map[t_hart];
+  assign t_count_left   = t_started ? t_remaining : t_count;
+  assign t_entry_valid  = rsp_data[63];
+  assign t_entry_end    = rsp_data[62:60];
+  assign t_instructions = rsp_data[59:54];
+  assign t_bytes        = rsp_data[53:46];
+  assign t_offset       = rsp_data[45:25];
+  assign t_tag          = rsp_data[24:0];
 
   kind_e       n_kind;
-  logic [63:0] n_entry;
+  logic [2:0]  n_entry_end;
+  logic [5:0]  n_instructions;
+  logic        n_offset_negative;
   logic [63:0] n_start;
   logic [55:0] n_fall_high_up;
   logic [42:0] n_taken_high_up;
   logic [42:0] n_taken_high_down;
   logic [63:0] n_target;
   logic [15:0] n_remaining;
+  logic [9:0]  n_run_sum;
   logic        n_map_bit;
   logic        n_map_empty;
   logic        n_address_packet;
   logic        n_stack_empty;
   logic [8:0]  n_run;
   logic [4:0]  n_position;
+  logic [47:0] n_packet_address;
+  logic [1:0]  n_diff_units;
+  logic        n_hit;
+  logic        n_last;
+  logic        n_short;
+  logic [8:0]  n_fall_low;
+  logic [21:0] n_taken_low;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -269,41 +342,48 @@ module tdec_walk_engine
   end
 
   always_ff @(posedge clk) begin
-    n_entry           <= rsp_data;
-    n_start           <= address[t_hart];
-    n_fall_high_up    <= address[t_hart][63:8] + 56'd1;
-    n_taken_high_up   <= address[t_hart][63:21] + 43'd1;
-    n_taken_high_down <= address[t_hart][63:21] - 43'd1;
-    n_remaining       <= started[t_hart] ? remaining[t_hart] : head_count[t_hart];
+    n_entry_end       <= t_entry_end;
+    n_instructions    <= t_instructions;
+    n_offset_negative <= t_offset[20];
+    n_start           <= t_start;
+    n_fall_high_up    <= t_start[63:8] + 56'd1;
+    n_taken_high_up   <= t_start[63:21] + 43'd1;
+    n_taken_high_down <= t_start[63:21] - 43'd1;
+    n_remaining       <= t_count_left - 16'(t_instructions);
     n_map_bit         <= t_position != 5'd31 && t_map[t_position];
-    n_map_empty       <= t_position >= head_branches[t_hart];
-    n_address_packet  <= head_format[t_hart] == FMT_ADDRESS[1:0];
-    n_stack_empty     <= stack_empty[t_hart];
-    n_run             <= run[t_hart];
+    n_map_empty       <= t_position >= t_branches;
+    n_address_packet  <= t_format == FMT_ADDRESS[1:0];
+    n_stack_empty     <= t_stack_empty;
+    n_run             <= t_run;
+    n_run_sum         <= 10'(t_run) + 10'(t_instructions);
     n_position        <= t_position;
+    n_packet_address  <= t_packet_address[47:0];
+    n_diff_units      <= t_diff_units;
     if (t_kind == KIND_SYNC) begin
-      n_target <= head_address[t_hart];
+      n_target <= t_packet_address;
     end else begin
-      n_target <= address[t_hart] + head_address[t_hart];
+      n_target <= t_start + t_packet_address;
     end
+  end
+
+  // Entry checks and the low parts of both adds, which the entry's margin in
+  // stage T can carry
+  always_ff @(posedge clk) begin
+    n_hit       <= t_entry_valid && t_tag == t_start[35:11] && t_entry_end != 3'd7;
+    n_last      <= t_count_left == 16'(t_instructions);
+    n_short     <= t_count_left < 16'(t_instructions);
+    n_fall_low  <= 9'(t_start[7:0]) + 9'(t_bytes);
+    n_taken_low <= 22'(t_start[20:0]) + 22'(t_offset);
   end
 
   // ---------------------------------------------------------------------------
   // Stage N: entry and walk checks
   // ---------------------------------------------------------------------------
-  logic        entry_valid;
   logic [2:0]  entry_end;
   logic [5:0]  entry_instructions;
-  logic [7:0]  entry_bytes;
-  logic [20:0] entry_offset;
-  logic [24:0] entry_tag;
 
-  assign entry_valid        = n_entry[63];
-  assign entry_end          = n_entry[62:60];
-  assign entry_instructions = n_entry[59:54];
-  assign entry_bytes        = n_entry[53:46];
-  assign entry_offset       = n_entry[45:25];
-  assign entry_tag          = n_entry[24:0];
+  assign entry_end          = n_entry_end;
+  assign entry_instructions = n_instructions;
 
   logic       is_lookup;
   logic       hit;
@@ -315,8 +395,8 @@ module tdec_walk_engine
   logic [4:0] fault_code;
 
   assign is_lookup    = n_valid && n_kind == KIND_LOOKUP;
-  assign hit          = entry_valid && entry_tag == n_start[35:11] && entry_end != 3'd7;
-  assign last         = n_remaining == 16'(entry_instructions);
+  assign hit          = n_hit;
+  assign last         = n_last;
   assign packet_end   = last && n_address_packet;
   assign branch_taken = entry_end == END_BRANCH && n_map_bit;
   assign transfer     = branch_taken || entry_end == END_JUMP || entry_end == END_CALL
@@ -328,7 +408,7 @@ module tdec_walk_engine
     fault_code = ERR_MISS;
     if (!hit) begin
       fault_code = ERR_MISS;
-    end else if (n_remaining < 16'(entry_instructions)) begin
+    end else if (n_short) begin
       fault_code = ERR_COUNT;
     end else if (entry_end == END_BRANCH && n_map_empty) begin
       fault_code = ERR_MAP;
@@ -346,28 +426,23 @@ module tdec_walk_engine
   // ---------------------------------------------------------------------------
   logic [63:0] fall_through;
   logic [63:0] taken_target;
-  logic [8:0]  fall_low;
-  logic [21:0] taken_low;
   logic [42:0] taken_high;
 
-  // Carry select: short low adds pick an upper part that stage T incremented,
-  // decremented or kept
-  assign fall_low     = 9'(n_start[7:0]) + 9'(entry_bytes);
-  assign fall_through = {fall_low[8] ? n_fall_high_up : n_start[63:8], fall_low[7:0]};
-
-  assign taken_low = 22'(n_start[20:0]) + 22'(entry_offset);
+  // Carry select: the low adds of stage T pick an upper part that stage T
+  // incremented, decremented or kept
+  assign fall_through = {n_fall_low[8] ? n_fall_high_up : n_start[63:8], n_fall_low[7:0]};
 
   always_comb begin
-    if (taken_low[21] == entry_offset[20]) begin
+    if (n_taken_low[21] == n_offset_negative) begin
       taken_high = n_start[63:21];
-    end else if (taken_low[21]) begin
+    end else if (n_taken_low[21]) begin
       taken_high = n_taken_high_up;
     end else begin
       taken_high = n_taken_high_down;
     end
   end
 
-  assign taken_target = {taken_high, taken_low[20:0]};
+  assign taken_target = {taken_high, n_taken_low[20:0]};
 
   // A sync packet's address waits in n_target. A refill reaches the stack top
   // before the hart's stage T, so stage N reads the top flops directly.
@@ -406,7 +481,7 @@ module tdec_walk_engine
   logic        run_close;
   logic [2:0]  run_type;
 
-  assign run_sum   = 10'(n_run) + 10'(entry_instructions);
+  assign run_sum   = n_run_sum;
   assign run_split = run_sum > 10'(RUN_LIMIT);
   assign run_next  = run_split ? 9'(entry_instructions) : run_sum[8:0];
   assign run_close = transfer || last;
@@ -453,15 +528,26 @@ module tdec_walk_engine
 
   always_ff @(posedge clk) begin
     if (is_lookup) begin
-      remaining[n_hart] <= n_remaining - 16'(entry_instructions);
+      remaining[n_hart] <= n_remaining;
     end
   end
 
-  // Blocks walked without a fault
+  // Blocks walked without a fault, counted a cycle later. A walk in the cycle
+  // of a clear is dropped, as the clear would have dropped it.
+  logic block_walked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_walked <= 1'b0;
+    end else begin
+      block_walked <= walked && !blocks_clear;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || blocks_clear) begin
       blocks <= '0;
-    end else if (walked) begin
+    end else if (block_walked) begin
       blocks <= blocks + 32'd1;
     end
   end
@@ -488,7 +574,6 @@ module tdec_walk_engine
   // Stage N: record group
   // ---------------------------------------------------------------------------
   logic [3:0]  record_hart;
-  logic [63:0] n_packet_address;
   logic [15:0] split_slot;
   logic [15:0] run_slot;
   logic [15:0] address_slot;
@@ -496,8 +581,7 @@ module tdec_walk_engine
   group_t      group_new;
 
   assign record_hart = {2'(INDEX), n_hart};
-  assign n_packet_address = head_address[n_hart];
-  assign diff_units       = head_diff_units[n_hart];
+  assign diff_units  = n_diff_units;
 
   function automatic logic [15:0] error_slot(logic [3:0] hart, logic [4:0] code);
     return {REC_CONTROL, hart, CTL_HART_ERROR, code};
@@ -522,7 +606,7 @@ module tdec_walk_engine
       tail_first[0] = 1'b1;
     end
     if (packet_end) begin
-      tail[79:16]   = {n_packet_address[47:0], address_slot};
+      tail[79:16]   = {n_packet_address, address_slot};
       tail_length   = 3'd2 + 3'(diff_units);
       tail_first[1] = 1'b1;
     end
@@ -550,7 +634,7 @@ module tdec_walk_engine
         KIND_SYNC: begin
           group_new.length = 3'd5;
           group_new.first  = 6'b000001;
-          group_new.slots  = {16'd0, n_packet_address, REC_ADDRESS, record_hart, 9'h00C};
+          group_new.slots  = {16'd0, n_target, REC_ADDRESS, record_hart, 9'h00C};
         end
 
         KIND_UNSYNCED: begin
