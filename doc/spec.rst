@@ -68,6 +68,14 @@ The core clock reads faster than any lane writes, so the buffers run nearly
 empty in normal operation. A lane needs 24 entries for skew, 6 for the
 synchronizer latency on both sides and 2 for the read pipeline, 32 of its 64.
 
+The front word of the head registers is also copied into a head word
+register, and the deskew reads that copy, so that the lock-step read and its
+marker check start at a flop and not behind the head registers' multiplexer.
+The copy takes its next value from the head registers or the macro output,
+chosen by the deskew's pop, and holds no word of its own. A read is issued
+while the write and read pointers differ and a head register is free,
+counting the read in flight.
+
 3 Parser
 ========
 
@@ -287,7 +295,9 @@ Once aligned, the deskew takes one word from every lane in the same cycle,
 whenever all four have a word and the parser can take a column, and passes data
 columns to the parser. Every later marker must appear on all four lanes in the
 same read with the sequence number one above the previous one. The column after
-a marker column is flagged to the parser as the start of framing.
+a marker column is flagged to the parser as the start of framing. Only a
+marker column waits for the sequence compare, so a data column is taken on the
+heads' valid and marker flags alone.
 
 7.3 Loss of alignment
 ---------------------

@@ -56,21 +56,33 @@ module tdec_deskew
   logic                  sequence_equal;
   logic [LANES-1:0]      sequence_older;
 
-  assign sequence_equal = marker_sequence == {LANES{marker_sequence[0]}};
+  // Each pair of lanes shares one difference, which keeps the loads on the
+  // head flops low. Lane b is ahead of lane a when the difference b - a lies
+  // between 1 and 127, and behind when it lies between 129 and 255.
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:1]            equal_first;
 
-  // Older: some other lane is ahead by 1 to 127 modulo 256
   for (genvar lane = 0; lane < LANES; lane++) begin : g_older
-    logic [LANES-1:0] behind;
-
     for (genvar other = 0; other < LANES; other++) begin : g_other
-      logic [7:0] distance;
+      if (other == lane) begin : g_self
+        assign ahead[lane][other] = 1'b0;
+      end else if (other > lane) begin : g_pair
+        logic [7:0] distance;
 
-      assign distance      = marker_sequence[other] - marker_sequence[lane];
-      assign behind[other] = distance != '0 && !distance[7];
+        assign distance           = marker_sequence[other] - marker_sequence[lane];
+        assign ahead[lane][other] = distance != '0 && !distance[7];
+        assign ahead[other][lane] = distance[7] && distance[6:0] != '0;
+
+        if (lane == 0) begin : g_first
+          assign equal_first[other] = distance == '0;
+        end
+      end
     end
 
-    assign sequence_older[lane] = |behind;
+    assign sequence_older[lane] = |ahead[lane];
   end
+
+  assign sequence_equal = &equal_first;
 
   // ---------------------------------------------------------------------------
   // Read decision
@@ -82,8 +94,10 @@ module tdec_deskew
   logic             no_marker;
   logic             marker_match;
   logic [7:0]       expected;
-  logic             column_take;
+  logic             read_ready;
   logic             column_pass;
+  logic             marker_take;
+  logic             column_take;
   logic             loss;
 
   assign search_align = all_hold && compare_valid && compare_equal;
@@ -95,12 +109,15 @@ module tdec_deskew
 
   assign marker_match = marker_sequence == {LANES{expected}};
 
+  // Only a marker column waits for the sequence compare, so the data column
+  // and its 128 column flops are decided without it.
+  assign read_ready  = aligned && !any_flushing && all_valid && column_ready;
+  assign column_pass = read_ready && no_marker;
+  assign marker_take = read_ready && all_marker && marker_match;
+  assign column_take = column_pass || marker_take;
+
   // A failed column stays at the heads, and the search starts from it
-  assign column_take = aligned && !any_flushing && all_valid && column_ready
-                    && (no_marker || (all_marker && marker_match));
-  assign column_pass = column_take && no_marker;
-  assign loss        = aligned && (any_flushing
-                    || (all_valid && column_ready && !column_take));
+  assign loss = aligned && (any_flushing || (all_valid && column_ready && !column_take));
 
   always_comb begin
     if (aligned) begin
@@ -148,8 +165,8 @@ module tdec_deskew
         start_pending <= 1'b1;
         expected      <= compare_next;
       end else if (column_take) begin
-        start_pending <= !column_pass;
-        if (!column_pass) begin
+        start_pending <= marker_take;
+        if (marker_take) begin
           expected <= expected + 8'd1;
         end
       end

@@ -241,7 +241,6 @@ module tdec_lane
   // ---------------------------------------------------------------------------
   logic [6:0] write_binary;
   logic [6:0] read_pointer_next;
-  logic [6:0] buffered;
   logic       read_landing;
   logic [1:0] head_count;
 
@@ -251,11 +250,12 @@ module tdec_lane
     end
   end
 
-  assign buffered          = write_binary - read_pointer;
   assign read_pointer_next = read_pointer + 7'd1;
 
-  // Credits for the head registers, counting the read in flight
-  assign read_issue = !core_stop && buffered != '0
+  // Credits for the head registers, counting the read in flight. The buffer
+  // holds a word whenever the pointers differ, which an equality compare
+  // finds sooner than the subtraction that the level uses.
+  assign read_issue = !core_stop && write_binary != read_pointer
                    && ({1'b0, head_count} + {2'b0, read_landing}) < 3'(HEAD_DEPTH);
 
   always_ff @(posedge core_clk) begin
@@ -282,17 +282,28 @@ module tdec_lane
   logic [HEAD_DEPTH-1:0][32:0] head_entry;
   logic [1:0]                  head_write;
   logic [1:0]                  head_read;
+  logic [1:0]                  head_read_step;
+  logic [1:0]                  head_count_stay;
+  logic [1:0]                  head_count_step;
   logic                        head_take;
+  logic [32:0]                 read_word;
 
   assign head_take = pop && head_valid;
+  assign read_word = {read_marker, read_data};
 
   // Macro output goes straight into the entry flops
   always_ff @(posedge core_clk) begin
     if (read_landing && !core_stop) begin
-      head_entry[head_write] <= {read_marker, read_data};
+      head_entry[head_write] <= read_word;
     end
   end
 
+  assign head_read_step  = (head_read == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_read + 2'd1;
+  assign head_count_stay = head_count + {1'b0, read_landing};
+  assign head_count_step = head_count_stay - 2'd1;
+
+  // Both outcomes are formed ahead of the pop, which arrives late from the
+  // deskew and only selects between them.
   always_ff @(posedge core_clk) begin
     if (core_stop) begin
       head_write <= '0;
@@ -304,24 +315,50 @@ module tdec_lane
         head_write <= (head_write == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_write + 2'd1;
       end
       if (head_take) begin
-        head_read <= (head_read == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_read + 2'd1;
+        head_read  <= head_read_step;
+        head_count <= head_count_step;
+        head_valid <= head_count_step != '0;
+      end else begin
+        head_count <= head_count_stay;
+        head_valid <= head_count_stay != '0;
       end
-      head_count <= head_count + {1'b0, read_landing} - {1'b0, head_take};
-      head_valid <= (head_count + {1'b0, read_landing} - {1'b0, head_take}) != '0;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Head word
+  // ---------------------------------------------------------------------------
+  // The head entry has a copy of its own, so that the deskew's read decision
+  // starts at a flop and not at the entry multiplexer. The copy takes the
+  // macro output when a word lands in an empty lane, or in a lane of one word
+  // that is popped, and it is only defined while head_valid is asserted.
   logic [32:0] head_word;
+  logic [32:0] head_word_stay;
+  logic [32:0] head_word_step;
 
-  assign head_word   = head_entry[head_read];
+  assign head_word_stay = (read_landing && !head_valid)
+                        ? read_word : head_word;
+  assign head_word_step = (read_landing && head_count == 2'd1)
+                        ? read_word : head_entry[head_read_step];
+
+  always_ff @(posedge core_clk) begin
+    if (head_take) begin
+      head_word <= head_word_step;
+    end else begin
+      head_word <= head_word_stay;
+    end
+  end
+
   assign head_data   = head_word[31:0];
   assign head_marker = head_word[32];
 
   // ---------------------------------------------------------------------------
   // Level
   // ---------------------------------------------------------------------------
+  logic [6:0] buffered;
   logic [7:0] level_sum;
 
+  assign buffered  = write_binary - read_pointer;
   assign level_sum = {1'b0, buffered} + {6'b0, head_count} + {7'b0, read_landing};
 
   always_ff @(posedge core_clk) begin
