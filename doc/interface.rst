@@ -307,14 +307,19 @@ the wrong number of beats, or a load with none, is a configuration error (bad
 length). A command with an error is discarded up to its ``cfg_tlast`` and is
 not executed, except that the entries of a load before the error are written.
 
-Beats enter a two-beat input buffer. ``cfg_tready`` falls when that buffer
-cannot take another beat, which happens while a code-map write waits for its
-bank or while the configuration's record queue cannot take a response or an
-error record, and it is high otherwise. A load whose writes are granted at once
-takes one entry a cycle. Only bits 63:56 of a first beat and the fields named
-above are read. An error is reported at the beat that shows it, so a write
-whose data beat lacks ``cfg_tlast``, or a read without ``cfg_tlast``, is
-reported there. Commands are executed in order. A read after a write returns the written
+Beats enter a two-beat input buffer. The entries of a load pass from it into a
+two-entry write queue and are written from there in order. ``cfg_tready`` falls
+when the input buffer cannot take another beat, which happens while the write
+queue is full and its first entry waits for its bank, or while the
+configuration's record queue cannot take a response or an error record, and it
+is high otherwise. A load whose writes are granted at once takes one entry a
+cycle. When the input buffer and the write queue are empty, an entry is offered
+to its bank in the second cycle after its beat transfers. Only bits 63:56 of a
+first beat and the fields named above are read. An error is reported at the
+beat that shows it, so a write whose data beat lacks ``cfg_tlast``, or a read
+without ``cfg_tlast``, is reported there. Commands are executed in order,
+except that a command after a load can complete while the load's last two
+entries still wait in the write queue. A read after a write returns the written
 value, and a lookup issued after a load's last entry was written reads that
 entry.
 

@@ -109,6 +109,14 @@ When a write and a lookup of the same entry meet in one cycle, the winner goes
 first. If the lookup wins it reads the old entry. If the write wins the lookup
 repeats four cycles later and reads the new entry.
 
+The configuration holds its code-map writes in a queue of two entries and
+offers the first of them. A grant frees that entry, and the second entry, or a
+beat taken in the cycle of the grant, is offered in the next cycle. A load
+beat is taken while the second entry is free, so the grant loads only the
+queue's two valid flops and the first entry's index in its own cycle, and
+never the command decoder or the record queue. The wait of 16 cycles counts
+from the cycle in which an entry is first offered.
+
 5 Walk Engines
 ==============
 

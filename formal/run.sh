@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run.sh : SBY proofs of the formatter mutant and the config registers
+# run.sh : SBY proofs of the formatter mutant and the configuration
 # =============================================================================
 
 set -uo pipefail
@@ -39,7 +39,7 @@ changed=$(diff "$root"/rtl/tdec_formatter.sv "$build"/tdec_formatter_mutant.sv |
 # -----------------------------------------------------------------------------
 passed=0
 failed=0
-for job in formatter_mutant config_registers; do
+for job in formatter_mutant config_registers config_write_queue; do
   (cd "$build" && sby -f "$job.sby" > "$job.log" 2>&1)
   if grep -q "DONE (PASS" "$build/$job.log"; then
     echo "PASS  $job"

@@ -143,8 +143,7 @@ module tdec_config
   logic [1:0] error_code;
   state_t     state_next;
 
-  assign opcode     = head_data[63:56];
-  assign write_free = !write_valid || write_grant;
+  assign opcode = head_data[63:56];
 
   always_comb begin
     needs_record   = 1'b0;
@@ -237,24 +236,58 @@ module tdec_config
   end
 
   // ---------------------------------------------------------------------------
-  // Code-map write request
+  // Code-map write queue
   // ---------------------------------------------------------------------------
+  // A load beat is taken while the second entry is free, and the grant only
+  // advances the queue. The arbitration then reaches the two valid flops and
+  // the head index in its own cycle, and never the command accept.
+  logic        write_next_valid;
+  logic [9:0]  write_next_index;
+  logic [63:0] write_recent_data;
+  logic [63:0] write_older_data;
+  logic        write_push;
+
+  assign write_free = !write_next_valid;
+  assign write_push = consume && needs_write;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_valid <= 1'b0;
-    end else if (consume && needs_write) begin
-      write_valid <= 1'b1;
+      write_valid      <= 1'b0;
+      write_next_valid <= 1'b0;
     end else if (write_grant) begin
-      write_valid <= 1'b0;
+      write_valid      <= write_next_valid || write_push;
+      write_next_valid <= 1'b0;
+    end else if (write_push) begin
+      write_valid      <= 1'b1;
+      write_next_valid <= write_valid;
     end
   end
 
+  // Head index in its own flops, so the bank select starts at a register. A
+  // free entry follows load_index and needs no push term.
   always_ff @(posedge clk) begin
-    if (consume && needs_write) begin
+    if (write_grant && write_next_valid) begin
+      write_index <= write_next_index;
+    end else if (write_grant || !write_valid) begin
       write_index <= load_index;
-      write_data  <= head_data;
+    end
+    if (!write_next_valid) begin
+      write_next_index <= load_index;
     end
   end
+
+  // Data of the last two beats taken. The older one is the head's while two
+  // entries wait, so the grant loads none of these flops.
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      write_recent_data <= head_data;
+    end
+    if (!write_next_valid) begin
+      write_older_data <= write_recent_data;
+    end
+  end
+
+  assign write_data = write_next_valid ? write_older_data : write_recent_data;
 
   // ---------------------------------------------------------------------------
   // Registers
