@@ -86,6 +86,13 @@ cannot take another column. A pad header skips the rest of its column. The
 first column after every marker column starts a packet at unit 0, and any
 units of the column before the marker that were not consumed are discarded.
 
+The window is held in a ring of four column slots. The packet headers of a
+column are decoded as it is written into its slot, together with the header of
+the packet behind each one, which is looked up in the same column at once or,
+for a packet that continues, in the next column when that column is written.
+The choice of the cycle's packet boundaries then reads only registers, and the
+parse position is held one-hot.
+
 The parser clears its window whenever alignment is lost and restarts at the
 first column after the next marker column.
 

@@ -21,6 +21,18 @@ module tdec_parser
   localparam int SLOTS = 4;
   localparam int UNITS = SLOTS * 8;
 
+  // Packet header at one unit, decoded as its column is written. A packet
+  // spans when it continues into the next column, and crosses when the packet
+  // after it starts there (a pad always crosses).
+  typedef struct packed {
+    logic       pad;
+    logic       bad;
+    logic       spans;
+    logic       crosses;
+    logic       count_next;
+    logic [2:0] end_offset;
+  } header_t;
+
   // ---------------------------------------------------------------------------
   // Column store
   // ---------------------------------------------------------------------------
@@ -28,22 +40,20 @@ module tdec_parser
   // always in the head slot and the window is the head slot and the next one.
   // A slot freed in one cycle is not written again before the next cycle ends,
   // so the extract stage reads its packets from the ring a cycle later.
-  logic [SLOTS-1:0][127:0] slot_data;
-  logic [SLOTS-1:0]        slot_valid;
-  logic [SLOTS-1:0]        slot_start;
-  logic [1:0]              head;
-  logic [1:0]              tail;
-  logic [SLOTS-1:0]        head_select;
-  logic [7:0]              unit_select;
-  logic                    discarding;
-  logic [UNITS-1:0][15:0]  unit;
+  logic [SLOTS-1:0][127:0]  slot_data;
+  logic [SLOTS-1:0]         slot_valid;
+  logic [SLOTS-1:0]         slot_start;
+  logic [SLOTS-1:0]         slot_zero;
+  header_t [SLOTS-1:0][7:0] slot_header;
+  header_t [SLOTS-1:0][7:0] slot_second;
+  logic [UNITS-1:0][15:0]   ring_unit;
+  logic [SLOTS-1:0]         head_select;
+  logic [SLOTS-1:0]         tail_select;
+  logic [7:0]               unit_select;
+  logic [UNITS-1:0]         position;
+  logic                     discarding;
 
-  assign unit = slot_data;
-
-  always_comb begin
-    head_select       = '0;
-    head_select[head] = 1'b1;
-  end
+  assign ring_unit = slot_data;
 
   // Room for the column in flight and the one that a pop now would send
   logic slots_three;
@@ -59,50 +69,36 @@ module tdec_parser
 
   assign column_ready = !(&slot_valid) && !(column_valid && slots_three);
 
-  always_ff @(posedge clk) begin
-    if (column_valid) begin
-      slot_data[tail] <= column_data;
-    end
-  end
-
   // ---------------------------------------------------------------------------
-  // Header checks at every unit
+  // Header decode of the incoming column
   // ---------------------------------------------------------------------------
-  // Outcome of a packet at unit j when it is the first of the cycle (first_*)
-  // and when it is the second and starts in the column after the first one
-  // (later_*). A later packet may not leave its column, so the window never
-  // reaches a third column.
-  logic [UNITS-1:0]      first_ready;
-  logic [UNITS-1:0]      first_error;
-  logic [UNITS-1:0]      first_packet;
-  logic [UNITS-1:0]      first_cross;
-  logic [UNITS-1:0][2:0] first_end;
-  logic [UNITS-1:0]      later_ready;
-  logic [UNITS-1:0]      later_error;
-  logic [UNITS-1:0]      later_cross;
-  logic [UNITS-1:0][2:0] later_end;
+  logic [7:0][15:0] column_unit;
+  header_t [7:0]    column_header;
 
-  for (genvar position = 0; position < UNITS; position++) begin : g_unit
-    localparam int COLUMN = position / 8;
-    localparam int OFFSET = position % 8;
-    localparam int NEXT   = (COLUMN + 1) % SLOTS;
+  assign column_unit = column_data;
 
-    logic [3:0]  format;
-    logic [2:0]  size;
-    logic [4:0]  branches;
-    logic        pad;
-    logic        two_map_units;
-    logic        count_zero;
-    logic        header_bad;
-    logic [4:0]  packet_end;
-    logic        spans;
+  for (genvar offset = 0; offset < 8; offset++) begin : g_header
+    logic [3:0] format;
+    logic [2:0] size;
+    logic [4:0] branches;
+    logic       pad;
+    logic       two_map_units;
+    logic       count_zero;
+    logic       header_bad;
+    logic [4:0] packet_end;
 
-    assign format        = unit[position][3:0];
-    assign size          = unit[position][10:8];
-    assign branches      = unit[position][15:11];
+    assign format        = column_unit[offset][3:0];
+    assign size          = column_unit[offset][10:8];
+    assign branches      = column_unit[offset][15:11];
     assign pad           = format == FMT_PAD;
     assign two_map_units = branches > 5'd16;
-    assign count_zero    = format != FMT_SYNC && unit[(position + 1) % UNITS] == '0;
+
+    // The count of a header at unit 7 is unit 0 of the next column
+    if (offset < 7) begin : g_count
+      assign count_zero = format != FMT_SYNC && column_unit[offset + 1] == '0;
+    end else begin : g_count_next
+      assign count_zero = 1'b0;
+    end
 
     always_comb begin
       case (format)
@@ -114,92 +110,62 @@ module tdec_parser
       endcase
     end
 
-    assign packet_end = 5'(OFFSET) + {2'b0, size} + 5'd3;
-    assign spans      = !pad && packet_end > 5'd8;
+    assign packet_end = 5'(offset) + {2'b0, size} + 5'd3;
 
-    assign first_ready[position]  = slot_valid[COLUMN] && (pad || !spans || slot_valid[NEXT]);
-    assign first_error[position]  = first_ready[position] && !pad
-                                 && (header_bad || count_zero || (spans && slot_start[NEXT]));
-    assign first_packet[position] = !pad;
-    assign first_cross[position]  = pad || packet_end >= 5'd8;
-    assign first_end[position]    = pad ? 3'd0 : packet_end[2:0];
-
-    assign later_ready[position]  = slot_valid[COLUMN] && (pad || !spans);
-    assign later_error[position]  = later_ready[position] && !pad && (header_bad || count_zero);
-    assign later_cross[position]  = pad || packet_end == 5'd8;
-    assign later_end[position]    = pad ? 3'd0 : packet_end[2:0];
+    assign column_header[offset].pad        = pad;
+    assign column_header[offset].bad        = !pad && (header_bad || count_zero);
+    assign column_header[offset].spans      = !pad && packet_end > 5'd8;
+    assign column_header[offset].crosses    = pad || packet_end >= 5'd8;
+    assign column_header[offset].count_next = offset == 7 && !pad && format != FMT_SYNC;
+    assign column_header[offset].end_offset = pad ? 3'd0 : packet_end[2:0];
   end
 
   // ---------------------------------------------------------------------------
-  // Two-packet outcome at every unit
+  // Header of the packet behind each unit's packet
   // ---------------------------------------------------------------------------
-  typedef struct packed {
-    logic       take_first;
-    logic       output_first;
-    logic       take_second;
-    logic       output_second;
-    logic       error;
-    logic [1:0] advance;
-    logic [2:0] end_unit;
-    logic [3:0] second_offset;
-  } outcome_t;
+  // It is looked up in the column itself as that column is written. A packet
+  // that crosses gets the header in the next column when that column is
+  // written into the following slot, from a copy of the previous column's
+  // packet ends. The copy and the slot differ only after a write outside
+  // alignment, and that slot is then empty until it is written again.
+  logic [7:0]       last_crosses;
+  logic [7:0][2:0]  last_end;
+  header_t [7:0]    same_second;
+  header_t [7:0]    next_second;
 
-  outcome_t [UNITS-1:0] outcome;
+  always_comb begin
+    for (int offset = 0; offset < 8; offset++) begin
+      same_second[offset] = column_header[column_header[offset].end_offset];
+      next_second[offset] = column_header[last_end[offset]];
+    end
+  end
 
-  for (genvar position = 0; position < UNITS; position++) begin : g_outcome
-    localparam int COLUMN = position / 8;
-    localparam int NEXT   = (COLUMN + 1) % SLOTS;
-
-    logic [4:0] second;
-    logic       second_ready;
-    logic       second_error;
-    logic       second_cross;
-    logic [2:0] second_end;
-    logic       take_first;
-
-    assign second = first_cross[position] ? 5'(8 * NEXT) + {2'b0, first_end[position]}
-                                          : 5'(8 * COLUMN) + {2'b0, first_end[position]};
-
-    always_comb begin
-      if (first_cross[position]) begin
-        second_ready = later_ready[second];
-        second_error = later_error[second];
-        second_cross = later_cross[second];
-        second_end   = later_end[second];
-      end else begin
-        second_ready = first_ready[second];
-        second_error = first_error[second];
-        second_cross = first_cross[second];
-        second_end   = first_end[second];
+  always_ff @(posedge clk) begin
+    if (column_valid) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        last_crosses[offset] <= column_header[offset].crosses;
+        last_end[offset]     <= column_header[offset].end_offset;
       end
     end
+  end
 
-    assign take_first = first_ready[position] && !first_error[position];
+  logic [SLOTS-1:0] slot_write;
 
-    always_comb begin
-      outcome[position].take_first    = take_first;
-      outcome[position].output_first  = take_first && first_packet[position];
-      outcome[position].take_second   = take_first && second_ready && !second_error;
-      outcome[position].output_second = take_first && second_ready && !second_error
-                                     && first_packet[second];
-      outcome[position].error         = first_error[position]
-                                     || (take_first && second_error);
-      outcome[position].second_offset = {first_cross[position], first_end[position]};
-      if (first_error[position]) begin
-        outcome[position].advance  = 2'd1;
-        outcome[position].end_unit = '0;
-      end else if (take_first && second_error) begin
-        outcome[position].advance  = {1'b0, first_cross[position]} + 2'd1;
-        outcome[position].end_unit = '0;
-      end else if (take_first && second_ready) begin
-        outcome[position].advance  = {1'b0, first_cross[position]} + {1'b0, second_cross};
-        outcome[position].end_unit = second_end;
-      end else if (take_first) begin
-        outcome[position].advance  = {1'b0, first_cross[position]};
-        outcome[position].end_unit = first_end[position];
-      end else begin
-        outcome[position].advance  = '0;
-        outcome[position].end_unit = '0;
+  assign slot_write = tail_select & {SLOTS{column_valid}};
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_write[slot]) begin
+        slot_data[slot]   <= column_data;
+        slot_start[slot]  <= column_start;
+        slot_zero[slot]   <= column_unit[0] == '0;
+        slot_header[slot] <= column_header;
+        slot_second[slot] <= same_second;
+      end
+      for (int offset = 0; offset < 8; offset++) begin
+        if (slot_write[(slot + 1) % SLOTS] && last_crosses[offset]) begin
+          slot_second[slot][offset] <= next_second[offset];
+        end
       end
     end
   end
@@ -207,29 +173,60 @@ module tdec_parser
   // ---------------------------------------------------------------------------
   // Boundary stage
   // ---------------------------------------------------------------------------
-  outcome_t   chosen;
-  logic [1:0] advance;
-  logic [2:0] unit_index;
-  logic       discarding_next;
-  logic [7:0] unit_select_next;
+  logic [SLOTS-1:0] next_select;
+  logic             head_valid;
+  logic             head_start;
+  logic             next_valid;
+  logic             next_start;
+  logic             next_zero;
+  header_t          first;
+  header_t          second;
+
+  assign next_select = {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+  assign head_valid  = |(slot_valid & head_select);
+  assign head_start  = |(slot_start & head_select);
+  assign next_valid  = |(slot_valid & next_select);
+  assign next_start  = |(slot_start & next_select);
+  assign next_zero   = |(slot_zero & next_select);
 
   always_comb begin
-    chosen = '0;
-    for (int position = 0; position < UNITS; position++) begin
-      if (head_select[position / 8] && unit_select[position % 8]) begin
-        chosen = chosen | outcome[position];
+    first  = '0;
+    second = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        if (position[8 * slot + offset]) begin
+          first  = first | slot_header[slot][offset];
+          second = second | slot_second[slot][offset];
+        end
       end
     end
   end
 
-  always_comb begin
-    unit_index = '0;
-    for (int offset = 0; offset < 8; offset++) begin
-      if (unit_select[offset]) begin
-        unit_index = unit_index | 3'(offset);
-      end
-    end
-  end
+  // Packet pair at the parse position
+  logic first_ready;
+  logic first_error;
+  logic take_first;
+  logic second_ready;
+  logic second_error;
+  logic take_second;
+
+  assign first_ready  = head_valid && (!first.spans || next_valid);
+  assign first_error  = first_ready
+                     && (first.bad || (first.count_next && next_zero) || (first.spans && next_start));
+  assign take_first   = first_ready && !first_error;
+
+  // A second packet behind a crossing one may not leave its column, so the
+  // window never reaches a third column.
+  assign second_ready = first.crosses ? next_valid && !second.spans : next_valid || !second.spans;
+  assign second_error = second_ready
+                     && (second.bad || (second.count_next && next_zero) || (second.spans && next_start));
+  assign take_second  = take_first && second_ready && !second_error;
+
+  // Next position
+  logic [1:0]       advance;
+  logic             discarding_next;
+  logic [7:0]       unit_select_next;
+  logic [SLOTS-1:0] head_select_next;
 
   // Discarding drops whole columns up to the next start column
   always_comb begin
@@ -237,68 +234,85 @@ module tdec_parser
     discarding_next  = discarding;
     unit_select_next = unit_select;
     if (discarding) begin
-      if (slot_valid[head]) begin
-        if (slot_start[head]) begin
+      if (head_valid) begin
+        if (head_start) begin
           discarding_next  = 1'b0;
           unit_select_next = 8'b1;
         end else begin
           advance = 2'd1;
         end
       end
-    end else if (chosen.error) begin
+    end else if (first_error) begin
       discarding_next = 1'b1;
-      advance         = chosen.advance;
-    end else if (chosen.take_first) begin
-      advance          = chosen.advance;
-      unit_select_next = 8'b1 << chosen.end_unit;
+      advance         = 2'd1;
+    end else if (take_first && second_error) begin
+      discarding_next = 1'b1;
+      advance         = {1'b0, first.crosses} + 2'd1;
+    end else if (take_second) begin
+      advance          = {1'b0, first.crosses} + {1'b0, second.crosses};
+      unit_select_next = 8'b1 << second.end_offset;
+    end else if (take_first) begin
+      advance          = {1'b0, first.crosses};
+      unit_select_next = 8'b1 << first.end_offset;
     end
   end
 
+  always_comb begin
+    case (advance)
+      2'd1:    head_select_next = next_select;
+      2'd2:    head_select_next = {head_select[SLOTS-3:0], head_select[SLOTS-1:SLOTS-2]};
+      default: head_select_next = head_select;
+    endcase
+  end
+
+  // The ring slot and unit are held one-hot, and again as their product for
+  // the header selection, so that no register of the position drives a wide
+  // net.
   always_ff @(posedge clk) begin
     if (reset) begin
-      head        <= '0;
-      tail        <= '0;
-      slot_valid  <= '0;
-      discarding  <= 1'b1;
-      unit_select <= 8'b1;
+      head_select  <= SLOTS'(1);
+      tail_select  <= SLOTS'(1);
+      slot_valid   <= '0;
+      discarding   <= 1'b1;
+      unit_select  <= 8'b1;
+      position     <= UNITS'(1);
     end else if (!aligned) begin
-      head        <= tail;
+      head_select <= tail_select;
       slot_valid  <= '0;
       discarding  <= 1'b1;
       unit_select <= 8'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        position[8 * slot +: 8] <= {7'b0, tail_select[slot]};
+      end
     end else begin
-      head        <= head + advance;
+      head_select <= head_select_next;
       discarding  <= discarding_next;
       unit_select <= unit_select_next;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        position[8 * slot +: 8] <= unit_select_next & {8{head_select_next[slot]}};
+      end
       if (column_valid) begin
-        tail <= tail + 2'd1;
+        tail_select <= {tail_select[SLOTS-2:0], tail_select[SLOTS-1]};
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (2'(slot) - head < advance) begin
+        if ((advance != '0 && head_select[slot]) || (advance == 2'd2 && next_select[slot])) begin
           slot_valid[slot] <= 1'b0;
         end
+        if (slot_write[slot]) begin
+          slot_valid[slot] <= 1'b1;
+        end
       end
-      if (column_valid) begin
-        slot_valid[tail] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (column_valid) begin
-      slot_start[tail] <= column_start;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Packet positions
   // ---------------------------------------------------------------------------
-  logic       field_first;
-  logic       field_second;
-  logic       field_error;
-  logic [1:0] field_column;
-  logic [2:0] field_unit;
-  logic [3:0] field_offset;
+  logic             field_first;
+  logic             field_second;
+  logic             field_error;
+  logic [UNITS-1:0] first_select;
+  logic [UNITS-1:0] second_select;
 
   always_ff @(posedge clk) begin
     if (reset || !aligned || discarding) begin
@@ -306,21 +320,24 @@ module tdec_parser
       field_second <= 1'b0;
       field_error  <= 1'b0;
     end else begin
-      field_first  <= chosen.output_first;
-      field_second <= chosen.output_second;
-      field_error  <= chosen.error;
+      field_first  <= take_first && !first.pad;
+      field_second <= take_second && !second.pad;
+      field_error  <= first_error || (take_first && second_error);
     end
   end
 
+  // Ring unit at the start of each packet. A second packet lies in its own
+  // column, so no field of a valid packet comes from its units past the
+  // window, and they are not cleared.
   always_ff @(posedge clk) begin
-    field_column <= head;
-    field_unit   <= unit_index;
-    field_offset <= chosen.second_offset;
+    first_select <= position;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        second_select[8 * slot + offset] <= first.end_offset == 3'(offset)
+                                         && (first.crosses ? next_select[slot] : head_select[slot]);
+      end
+    end
   end
-
-  logic [351:0] view;
-
-  assign view = {96'b0, slot_data[field_column + 2'd1], slot_data[field_column]};
 
   // ---------------------------------------------------------------------------
   // Extract stage
@@ -328,6 +345,8 @@ module tdec_parser
   logic             extract_first;
   logic             extract_second;
   logic             extract_error;
+  logic [6:0][15:0] first_window;
+  logic [6:0][15:0] second_window;
   logic [6:0][15:0] first_units;
   logic [6:0][15:0] second_units;
 
@@ -343,9 +362,24 @@ module tdec_parser
     end
   end
 
+  always_comb begin
+    first_window  = '0;
+    second_window = '0;
+    for (int start = 0; start < UNITS; start++) begin
+      for (int index = 0; index < 7; index++) begin
+        if (first_select[start]) begin
+          first_window[index] = first_window[index] | ring_unit[(start + index) % UNITS];
+        end
+        if (second_select[start]) begin
+          second_window[index] = second_window[index] | ring_unit[(start + index) % UNITS];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    first_units  <= view[16 * field_unit +: 112];
-    second_units <= view[16 * field_offset +: 112];
+    first_units  <= first_window;
+    second_units <= second_window;
   end
 
   // ---------------------------------------------------------------------------
