@@ -609,36 +609,49 @@ loop's stage budgets below follow from this figure.
    =====  ===========================================================  ========  ==========================
    I      Request register, bank select, arbitration, crossbar, pins   850 ps    663 to 947 ps
    R      Macro read (240 ps derated) into the bank output register,   850 ps    passes by +182 ps
-          and the slot's head entry with the address plus
-          differential address into stage R registers
-   T      Response crossbar, hart selection of the stage R registers,  850 ps    1,161 ps
-          into the stage N registers
-   N      Hit check, decode, adds, selection, hart and record          850 ps    1,132 ps
-          registers, return stack top
+          and the hart's head entry and state into stage R registers
+   T      Response crossbar and entry checks, and the adds from the    850 ps    1,161 ps
+          stage R registers, into the stage N registers
+   N      Fault decision, next address, hart and record registers,     850 ps    1,132 ps
+          return stack top
    =====  ===========================================================  ========  ==========================
 
-Each hart's head entry is registered in stage R on the engine gate's clock,
-and the sum of the hart's address and the packet's differential address is
-formed there. The entry gate's clock cannot serve, because a pop changes the
-head without a write. Both operands are final at the end of the hart's
-previous stage N, also after a lost slot or a replay, so the sum is ready one
-stage ahead of stage T, which then only selects among the four harts. The
-same holds for everything else that stage T forms from the hart alone, which
-fails at 1.0 ns too: the map bit and the empty-map flag (-183.2 and -179.6 ps)
-and the carry-select upper parts of the address (``n_fall_high_up`` and
-``n_taken_high_up``, -169.1 and -158.0 ps). These are formed in stage R as
-well. Stage N takes its head fields (count, map and format) from the same
-registers, which removes the head pointer from the record path. The loop stays
-exactly four cycles, so each engine keeps four harts and one block a cycle.
+Stage R selects the hart's address, its head entry (format, count, branch
+count, map, address and differential units) and its walk state (started,
+remaining count, map position, run length and the return stack's empty flag)
+into stage R registers on the engine gate's clock. The entry gate's clock
+cannot serve, because a pop changes the head without a write. Every one of
+these values is final at the end of the hart's previous stage N, also after a
+lost slot or a replay. Stage T then has no head pointer and no hart
+multiplexer in front of its adds. It forms the address plus differential
+address, the carry-select upper parts of the address, the map bit, the
+empty-map flag and the count left from the stage R registers alone, and the
+head fields that the record needs travel on with the lookup, which removes the
+head pointer from the record path. The loop stays exactly four cycles, so each
+engine keeps four harts and one block a cycle.
 
-Stage N needs work beyond the registered head. The hit check reaches the
-block count, the next request and the next lookup's kind through the fault
-decision (-212.7, -202.2 and -184.7 ps), and the return stack's registers are
-written from ``n_start`` through the fall-through add (-171.5 ps). Outside the
-loop, the hart queues' write enables, the parser's unit select, the
-configuration's write grant, the lock-step read of the lanes and bank 2's
-address pins fail as the first table shows. Each is brought within 850 ps by
-the RTL, or, for the hold buffers at bank 2, by the layout.
+The plan formed the sum in stage R itself, behind head registers loaded in
+stage I. That needs the head and the address registered twice, at the end of
+stages I and R, about 460 flops an engine against the 200 used here, and
+those flops are clocked whenever the engine gate is open. The add from
+registers fits stage T.
+
+The entry's response crossbar leaves room in stage T (+366.7 ps at 1.0 ns in
+release 1.1), which carries the entry checks as well: the tag compare, the
+count compares and the low parts of both adds of the next address. Stage N is
+left with the fault decision, the choice of the next address, the return
+stack and the record. The hart queue offers its next head twice, as kept and
+as popped, so that the pop, decided late in stage N, only selects, and its
+entry write enables come from a registered one-hot tail. The engine's record
+queue is a ring, so that the formatter's pop moves two pointers and not the
+four groups.
+
+Outside the loop, the parser decodes each column's packet headers as the
+column is written and holds its parse position one-hot, the configuration
+passes its code-map writes through a two-entry queue so that the crossbar's
+grant loads only a few flops, and each lane copies its front word into a
+register that the deskew reads. Bank 2's hold buffers are answered in the
+layout.
 
 10.4.2 Ports
 ^^^^^^^^^^^^

@@ -177,14 +177,17 @@ module tdec_hart_queue
 
       overflow_kept = overflow_pending[h] && !(clear_marks && slot == 2'(h));
       loss_kept     = loss_pending[h] && !(clear_marks && slot == 2'(h))
-                   || loss && filled[h] == 3'd0;
+                   || loss && level[h] == 3'd0 && accepted[h] == 2'd0;
 
-      kept_valid[h]    = filled[h] != 3'd0;
+      kept_valid[h]    = level[h] != 3'd0 || accepted[h] != 2'd0;
       kept_sync[h]     = format_at(h, first[h]) == SYNC;
       kept_marked[h]   = overflow_kept || loss_kept;
-      popped_valid[h]  = filled[h] != 3'd1;
+      popped_valid[h]  = !(level[h] == 3'd1 && accepted[h] == 2'd0 || level[h] == 3'd0 && accepted[h] == 2'd1);
       popped_sync[h]   = format_at(h, first[h] + 2'd1) == SYNC;
-      popped_marked[h] = kept_marked[h] || overflow_mark_next[h][first[h]] || loss_mark_next[h][first[h]];
+      // A hart pops only with a head, so its first entry is not written this
+      // cycle, and it gets this cycle's marks only as the last packet
+      popped_marked[h] = kept_marked[h] || overflow_mark[h][first[h]] || loss_mark[h][first[h]]
+                      || level[h] == 3'd1 && accepted[h] == 2'd0 && (dropped[h] != 2'd0 || loss);
     end
   end
 

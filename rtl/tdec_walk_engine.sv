@@ -671,34 +671,37 @@ module tdec_walk_engine
   // ---------------------------------------------------------------------------
   // Record queue
   // ---------------------------------------------------------------------------
+  // A ring, so that the formatter's late pop moves only the pointers
   group_t [RECORD_DEPTH-1:0] record;
+  logic [1:0]                record_read;
+  logic [1:0]                record_write;
   logic                      record_push;
   logic                      record_pop;
-  logic [2:0]                record_fill;
 
   assign record_push = group_new.length != 3'd0;
   assign record_pop  = group_pop && record_level != 3'd0;
-  assign record_fill = record_level - 3'(record_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       record_level <= '0;
+      record_read  <= '0;
+      record_write <= '0;
     end else begin
-      record_level <= record_fill + 3'(record_push);
+      record_level <= record_level - 3'(record_pop) + 3'(record_push);
+      record_read  <= record_read + 2'(record_pop);
+      record_write <= record_write + 2'(record_push);
     end
   end
 
+  // Stage T lets a lookup on only with a free group, so the write slot is free
+  // whenever stage N holds one, and its group may be written unconditionally
   always_ff @(posedge clk) begin
-    for (int k = 0; k < RECORD_DEPTH; k++) begin
-      if (record_push && record_fill == 3'(k)) begin
-        record[k] <= group_new;
-      end else if (record_pop && k < RECORD_DEPTH - 1) begin
-        record[k] <= record[k+1];
-      end
+    if (n_valid) begin
+      record[record_write] <= group_new;
     end
   end
 
-  assign group       = record[0];
+  assign group       = record[record_read];
   assign group_valid = record_level != 3'd0;
 
   // ---------------------------------------------------------------------------
