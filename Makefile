@@ -26,7 +26,7 @@ SDC_FILES        := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_face.tcl flow/scan_stitch.tcl \
-                    flow/scan_util.tcl flow/supply_connect.tcl
+                    flow/scan_util.tcl flow/supply_connect.tcl flow/ready_tree.tcl flow/clock_tree_util.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE
 .PHONY: fourstate scan formal activity power-estimate power-split
@@ -52,14 +52,28 @@ define hashes_with
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# flow/config.mk sets the flow's core_clk period, and a period given in the
+# environment overrides it, so that one is hashed as well
 $(BUILD)/synth.inputs: $(SYNTH_INPUTS) flow/scan_replace.tcl FORCE
-	$(hashes)
+	$(call hashes_with,TDEC_CORE_PERIOD_PS=$(TDEC_CORE_PERIOD_PS))
 
 $(BUILD)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(hashes)
 
+# rec_tready's buffer tree, built on the detailed placement. Leaves drive at
+# most a cluster of sinks, and each buffer takes about 3 fF of load for each
+# unit of drive. The hold and setup figures are ideal-clock slacks in ps.
+READY_SETTINGS := TDEC_FLOW_DIR=$(CURDIR)/flow \
+                  TDEC_READY_BUFFERS='BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
+                  TDEC_READY_CLUSTER=24 \
+                  TDEC_READY_LOAD=3 \
+                  TDEC_READY_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+                  TDEC_READY_HOLD_CELLS=4 \
+                  TDEC_READY_HOLD_SLACK=45 \
+                  TDEC_READY_SETUP_ROOM=80
+
 $(BUILD)/place.inputs: $(PLACE_INPUTS) FORCE
-	$(hashes)
+	$(call hashes_with,$(READY_SETTINGS))
 
 $(BUILD)/check.inputs: $(SDC_FILES) flow/check_place.tcl flow/check_floorplan.tcl FORCE
 	$(hashes)
@@ -89,6 +103,7 @@ $(BUILD)/floorplan.done: $(BUILD)/synth.done $(BUILD)/floorplan.inputs
 $(BUILD)/place.done: $(BUILD)/floorplan.done $(BUILD)/place.inputs
 	$(ORFS) clean_place
 	$(ORFS) place $(foreach file,2_floorplan.odb 2_floorplan.sdc,--assume-old=$(RESULTS)/$(file))
+	$(READY_SETTINGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ready_tree.tcl RUN_LOG_NAME_STEM=3_6_ready_tree
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -209,6 +224,22 @@ grade-timing: $(BUILD)/final.done
 	    TDEC_CORE_PERIOD_PS=$${run#*:} TDEC_GRADE_DIR=$(BUILD)/grade TDEC_FIGURES_DIR=$(BUILD)/grade \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_grade.tcl \
 	    RUN_LOG_NAME_STEM=report_grade_$${run%:*}_$${run#*:} || failed=1; \
+	done; \
+	exit $$failed
+
+# The placed database timed at the flow's core_clk period with ideal clocks,
+# and with release 1.1's subtree latencies on the register clock pins, at SS
+# and FF, in build/flow/grade_placed/. The clock tree is started only when
+# the SS figures meet the specification's rule (section 10.4.4).
+.PHONY: grade-placed
+grade-placed: $(BUILD)/place.done
+	failed=0; \
+	for run in slow:ideal slow:latencies fast:ideal fast:latencies; do \
+	  TDEC_FLOW_DIR=$(CURDIR)/flow TDEC_DB=3_place.odb TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_flow.sdc \
+	    TDEC_CORNER=$${run%:*} TDEC_CLOCKS=$${run#*:} \
+	    TDEC_GRADE_DIR=$(BUILD)/grade_placed TDEC_FIGURES_DIR=$(BUILD)/grade_placed \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_grade.tcl \
+	    RUN_LOG_NAME_STEM=report_grade_placed_$${run%:*}_$${run#*:} || failed=1; \
 	done; \
 	exit $$failed
 

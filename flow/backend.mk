@@ -173,9 +173,11 @@ backend-reports:
 # a session of its own, the abstract, the GDS, the final netlist and its
 # parasitics. The read-back writes check.log beside them and fails the target
 # when a view does not read back as the database has it.
+# The flow runs at the 1.0 GHz grade's period, and these views are the 800
+# MHz grade's, so their sessions get its period back.
 VIEWS      := $(CURDIR)/build/views
 VIEWS_WORK := $(BUILD)/views_work
-VIEWS_ENV   = TDEC_VIEWS_DIR=$(VIEWS) TDEC_VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_ENV   = TDEC_VIEWS_DIR=$(VIEWS) TDEC_VIEWS_WORK=$(VIEWS_WORK) TDEC_CORE_PERIOD_PS=1250
 
 .PHONY: views
 views: $(BUILD)/final.done

@@ -28,14 +28,27 @@ export ADDITIONAL_LIBS = $(foreach macro,$(TDEC_MACROS),$(TDEC_KIT)/lib/NLDM/$(m
 export GDS_ALLOW_EMPTY = fake.*
 
 # ------------------------------------------------------------------------------
+# Core clock period
+# ------------------------------------------------------------------------------
+# One layout serves both grades, so every stage builds, repairs and reports at
+# the 1.0 GHz grade's period. The functional constraints read it from the
+# environment, and only the flow's own sessions get it from here. The
+# sign-off of each grade sets its own period.
+export TDEC_CORE_PERIOD_PS ?= 1000
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# The stock full and half adders are too slow for an 800 MHz core clock
+# abc's delay model has no wires, so at the period itself it rebuilt the low
+# adds of walk stage T as carry chains that missed 1.0 ns once placed. Its
+# target is therefore 200 ps under the period.
+export ABC_CLOCK_PERIOD_IN_PS = 800
+
+# The stock full and half adders are too slow for the core clock
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 

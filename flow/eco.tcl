@@ -36,6 +36,28 @@ puts "Timing on the routed database"
 report_timing_summary
 
 # ------------------------------------------------------------------------------
+# rec_tready tree released
+# ------------------------------------------------------------------------------
+# The placement stage holds rec_tready's buffer tree against the repairs of
+# the tree and routing stages. The swaps here and the net splits after them
+# change its cells and nets in place, which the database refuses while they
+# are held.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "ECO: $released held cells and nets released"
+
+# ------------------------------------------------------------------------------
 # Candidates
 # ------------------------------------------------------------------------------
 # Logic cells and scan flops, whose slower flavour mends a hold miss between

@@ -1,11 +1,15 @@
 # ==============================================================================
-# report_grade.tcl : core_clk timing of the final layout by unit
+# report_grade.tcl : core_clk timing by unit and loop stage
 # ==============================================================================
 
 source $::env(TDEC_FLOW_DIR)/report_util.tcl
 
 set period [setting TDEC_CORE_PERIOD_PS 1250]
+set clocks [setting TDEC_CLOCKS propagated]
 set stem grade_[setting TDEC_CORNER slow]_$period
+if {$clocks ne "propagated"} {
+  append stem _$clocks
+}
 set folder [setting TDEC_GRADE_DIR $::env(REPORTS_DIR)]
 file mkdir $folder
 set report [open $folder/$stem.rpt w]
@@ -62,7 +66,7 @@ if {[catch {open_corner_session} corner]} {
 }
 
 set clock_period [get_property [get_clocks core_clk] period]
-line "Session      [file tail [setting TDEC_DB 6_final.odb]], corner $corner, parasitics [file tail [setting TDEC_SPEF estimated]]"
+line "Session      [file tail [setting TDEC_DB 6_final.odb]], corner $corner, parasitics [file tail [setting TDEC_SPEF estimated]], $clocks clocks"
 line "Constraints  [file tail [setting TDEC_SDC constraints/tweed_tdec_func.sdc]], core_clk [format %.1f $clock_period] ps"
 if {abs($clock_period - $period) > 0.01} {
   fail "core_clk period is $clock_period ps, TDEC_CORE_PERIOD_PS asks for $period"
@@ -208,6 +212,8 @@ proc parse_path {text} {
     lassign $row delay time description
     if {[regexp {^clock \S+ \((rise|fall) edge\)} $description]} {
       set edge $time
+    } elseif {[string match "clock network delay (ideal)" $description]} {
+      dict set path capture_clock [expr {$time - $edge}]
     } elseif {[regexp {^\S+/\S+ \(\S+\)$} $description]} {
       dict set path capture_clock [expr {$time - $edge}]
     } elseif {$description eq "clock uncertainty"} {
@@ -246,6 +252,7 @@ proc format_ps {value} {
 # Endpoints with negative slack
 # ------------------------------------------------------------------------------
 set bands {-25 -50 -100 -150 -200 -250}
+set failing {setup {} hold {}}
 set band_names {"0..-25" "-25..-50" "-50..-100" "-100..-150" "-150..-200" "-200..-250" "< -250"}
 
 foreach check {setup hold} {
@@ -263,6 +270,7 @@ foreach check {setup hold} {
     set slack [expr {[$end slack] * 1e12}]
     if {$slack >= 0} continue
     set name [get_full_name [$end pin]]
+    dict set failing $check $name $slack
     set unit [lindex [unit_of $name] 0]
     if {$unit eq ""} {
       lappend unassigned $name
@@ -387,6 +395,102 @@ foreach {unit path} $details {
 }
 
 # ------------------------------------------------------------------------------
+# Engine registers by loop stage
+# ------------------------------------------------------------------------------
+# An engine register is counted in the stage that its name gives: i_valid,
+# i_kind and the req_ registers in I, r_ in R, t_ in T, and n_ in N together
+# with the hart state that stage N writes and the return stack. The first
+# record slot and the sync flags keep the names of the output ports that they
+# drive (group, hart_sync). Any other engine register is listed under -. The
+# loop column of each worst path names the stage of its logic, as in the
+# table of each unit's worst path.
+proc register_stage {name} {
+  set register [register_of $name]
+  switch -regexp -- $register {
+    {^(i_valid|i_kind|req_valid|req_index|req_age)$} { return I }
+    {^r_}                                            { return R }
+    {^t_}                                            { return T }
+    {^n_}                                            { return N }
+    {^(address|in_sync|hart_sync|started|remaining|position|run|blocks|record|group|record_level)$} { return N }
+    {^u_return_stack\.}                              { return N }
+  }
+  return -
+}
+
+set stage_units {}
+foreach unit $unit_order {
+  if {[regexp {^g_engine\[\d+\]\.u_engine(\.u_return_stack)?$} $unit]} {
+    lappend stage_units $unit
+  }
+}
+
+title "Setup endpoints of the engine registers by loop stage at $corner"
+set rows [list [list Unit Stage Endpoints Failing {*}$band_names "Worst ps" "TNS ps"]]
+set stage_pins {}
+foreach unit $stage_units {
+  set by_stage {}
+  foreach pin [dict get $unit_pins $unit] {
+    dict lappend by_stage [register_stage [get_full_name $pin]] $pin
+  }
+  foreach stage {I R T N -} {
+    if {![dict exists $by_stage $stage]} continue
+    set pins [dict get $by_stage $stage]
+    dict set stage_pins [list $unit $stage] $pins
+    set by_band {0 0 0 0 0 0 0}
+    set count 0
+    set negative 0.0
+    set worst 0.0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {![dict exists $failing setup $name]} continue
+      set slack [dict get $failing setup $name]
+      set band [llength $bands]
+      for {set index 0} {$index < [llength $bands]} {incr index} {
+        if {$slack >= [lindex $bands $index]} {
+          set band $index
+          break
+        }
+      }
+      lset by_band $band [expr {[lindex $by_band $band] + 1}]
+      incr count
+      set negative [expr {$negative + $slack}]
+      set worst [expr {min($worst, $slack)}]
+    }
+    set worst_text [expr {$count ? [format "%.1f" $worst] : "-"}]
+    lappend rows [list $unit $stage [llength $pins] $count {*}$by_band $worst_text [format "%.1f" $negative]]
+    figure stage corner $corner unit $unit stage $stage endpoints [llength $pins] failing $count \
+      worst $worst tns $negative
+  }
+}
+table $rows
+
+title "Worst setup path of each engine stage at $corner"
+set rows [list [list Unit Stage "Slack ps" "Arrival ps" Stages Loop Startpoint Endpoint]]
+set details {}
+dict for {key pins} $stage_pins {
+  lassign $key unit stage
+  set path [parse_path [path_text -path_delay max -path_group core_clk -to $pins]]
+  if {![dict size $path]} {
+    lappend rows [list $unit $stage - - - - "no core_clk path" -]
+    continue
+  }
+  set start [dict get $path start]
+  set end [dict get $path end]
+  lappend rows [list $unit $stage [dict get $path slack] [dict get $path arrival] \
+                  [llength [dict get $path stages]] [loop_stage $start $end] $start $end]
+  lappend details "$unit $stage" $path
+  figure stage_worst corner $corner unit $unit stage $stage slack [dict get $path slack] \
+    arrival [dict get $path arrival] start $start end $end
+}
+table $rows
+foreach {label path} $details {
+  line ""
+  line $label
+  line "  launch clock  [format_ps [dict get $path launch_clock]] ps   capture clock  [format_ps [dict get $path capture_clock]] ps"
+  line "  largest       [largest_stages $path 3]"
+}
+
+# ------------------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------------------
 # Each budget counts from the reference register's clock arrival. Inside is the
@@ -444,32 +548,6 @@ line "Inside runs from the launch clock, plus the port delay at an input, to the
 # ------------------------------------------------------------------------------
 # Clock gate enables
 # ------------------------------------------------------------------------------
-# The registers behind a gate are found by following its output through the
-# tree buffers and inverters to the register and macro clock pins.
-proc gated_clock_pins {output} {
-  set found {}
-  set queue [list $output]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    set net [get_nets -quiet -of_objects $driver]
-    if {![llength $net] || $net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
-    dict set seen [get_full_name $net] 1
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[get_property $load is_register_clock]} {
-        lappend found $load
-        continue
-      }
-      set cell [get_cells -of_objects $load]
-      set master [get_lib_cells -of_objects $cell]
-      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
-      }
-    }
-  }
-  return $found
-}
-
 title "Clock gate enables at $corner"
 set gates [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {get_full_name $cell}]]
 if {![llength $gates]} {
@@ -498,14 +576,25 @@ foreach gate $gates {
     fail "$gate clocks no register"
     continue
   }
-  set arrivals {}
-  foreach pin $registers {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[finite $arrival]} {
-      lappend arrivals $arrival
+  # Ideal clocks arrive at their latency, and the pins' own arrivals would
+  # count the unbuffered clock nets as wires
+  if {$clocks eq "propagated"} {
+    set arrivals {}
+    foreach pin $registers {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[finite $arrival]} {
+        lappend arrivals $arrival
+      }
     }
+    set gate_clock [get_property $clock_pin arrival_max_rise]
+  } else {
+    set latencies {0.0 0.0}
+    if {[dict exists $::applied_latencies $gate]} {
+      set latencies [dict get $::applied_latencies $gate]
+    }
+    lassign $latencies gate_clock register_clock
+    set arrivals [list $register_clock]
   }
-  set gate_clock [get_property $clock_pin arrival_max_rise]
   if {![llength $arrivals] || ![finite $gate_clock]} {
     fail "$gate or its registers have no clock arrival"
     continue
