@@ -349,7 +349,7 @@ module tdec_walk_engine
     n_fall_high_up    <= t_start[63:8] + 56'd1;
     n_taken_high_up   <= t_start[63:21] + 43'd1;
     n_taken_high_down <= t_start[63:21] - 43'd1;
-    n_remaining       <= t_count_left - 16'(t_instructions);
+    n_remaining       <= t_count_left;
     n_map_bit         <= t_position != 5'd31 && t_map[t_position];
     n_map_empty       <= t_position >= t_branches;
     n_address_packet  <= t_format == FMT_ADDRESS[1:0];
@@ -366,6 +366,18 @@ module tdec_walk_engine
     end
   end
 
+  // The entry arrives late in stage T, so the low add of the taken target is
+  // split in two halves with the upper one made for both carries
+  logic [11:0] taken_lower;
+  logic [10:0] taken_upper;
+  logic [10:0] taken_upper_up;
+  logic        taken_carry;
+
+  assign taken_lower    = 12'(t_start[10:0]) + 12'(t_offset[10:0]);
+  assign taken_carry    = taken_lower[11];
+  assign taken_upper    = 11'(t_start[20:11]) + 11'(t_offset[20:11]);
+  assign taken_upper_up = 11'(t_start[20:11]) + 11'(t_offset[20:11]) + 11'd1;
+
   // Entry checks and the low parts of both adds, which the entry's margin in
   // stage T can carry
   always_ff @(posedge clk) begin
@@ -373,7 +385,7 @@ module tdec_walk_engine
     n_last      <= t_count_left == 16'(t_instructions);
     n_short     <= t_count_left < 16'(t_instructions);
     n_fall_low  <= 9'(t_start[7:0]) + 9'(t_bytes);
-    n_taken_low <= 22'(t_start[20:0]) + 22'(t_offset);
+    n_taken_low <= {taken_carry ? taken_upper_up : taken_upper, taken_lower[10:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -528,7 +540,7 @@ module tdec_walk_engine
 
   always_ff @(posedge clk) begin
     if (is_lookup) begin
-      remaining[n_hart] <= n_remaining;
+      remaining[n_hart] <= n_remaining - 16'(entry_instructions);
     end
   end
 
@@ -681,14 +693,21 @@ module tdec_walk_engine
   assign record_push = group_new.length != 3'd0;
   assign record_pop  = group_pop && record_level != 3'd0;
 
+  // The pop comes last, from the formatter's choice, and only selects
+  logic [2:0] level_kept;
+  logic [2:0] level_popped;
+
+  assign level_kept   = record_level + 3'(record_push);
+  assign level_popped = record_level + 3'(record_push) - 3'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       record_level <= '0;
       record_read  <= '0;
       record_write <= '0;
     end else begin
-      record_level <= record_level - 3'(record_pop) + 3'(record_push);
-      record_read  <= record_read + 2'(record_pop);
+      record_level <= record_pop ? level_popped : level_kept;
+      record_read  <= record_pop ? record_read + 2'd1 : record_read;
       record_write <= record_write + 2'(record_push);
     end
   end
