@@ -359,10 +359,25 @@ module tdec_config
   assign write_offered = consume && register_write && register_address == REG_OFFERED;
   assign write_columns = consume && register_write && register_address == REG_COLUMNS;
 
+  // Columns are counted a cycle after they are offered or taken. One in the
+  // cycle of a clear is dropped, as the clear would have dropped it.
+  logic column_offered;
+  logic column_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column_offered <= 1'b0;
+      column_taken   <= 1'b0;
+    end else begin
+      column_offered <= column_valid && !write_offered;
+      column_taken   <= column_valid && column_ready && !write_columns;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || write_offered) begin
       offered_count <= '0;
-    end else if (column_valid) begin
+    end else if (column_offered) begin
       offered_count <= offered_count + 32'd1;
     end
   end
@@ -370,7 +385,7 @@ module tdec_config
   always_ff @(posedge clk) begin
     if (reset || write_columns) begin
       columns_count <= '0;
-    end else if (column_valid && column_ready) begin
+    end else if (column_taken) begin
       columns_count <= columns_count + 32'd1;
     end
   end
@@ -457,14 +472,42 @@ module tdec_config
     end
   end
 
+  // Every push of a cycle takes the same read data, so a free entry loads it
+  // in every cycle and its load enable waits for no push decision
+  logic [RECORD_DEPTH-1:0] entry_held;
+  logic [RECORD_DEPTH-1:0] entry_written;
+
+  always_comb begin
+    entry_written = '0;
+    for (int e = 0; e < RECORD_DEPTH; e++) begin
+      for (int i = 0; i <= LINK_EVENTS; i++) begin
+        if (push_taken[i] && 2'(record_write + push_position[i][1:0]) == 2'(e)) begin
+          entry_written[e] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < RECORD_DEPTH; e++) begin
       for (int i = 0; i <= LINK_EVENTS; i++) begin
         if (push_taken[i] && 2'(record_write + push_position[i][1:0]) == 2'(e)) begin
           entry_class[e] <= push_class[i];
           entry_code[e]  <= push_code[i];
-          entry_data[e]  <= read_data;
         end
+      end
+      if (!entry_held[e]) begin
+        entry_data[e] <= read_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_held <= '0;
+    end else begin
+      for (int e = 0; e < RECORD_DEPTH; e++) begin
+        entry_held[e] <= entry_held[e] && !(group_pop && record_read == 2'(e)) || entry_written[e];
       end
     end
   end

@@ -4,16 +4,14 @@
 
 module tdec_hart_queue
   import tdec_pkg::*;
-#(
-  parameter int INDEX = 0
-) (
+(
   input  logic                              clk,
   input  logic                              entry_clk,
   input  logic                              reset,
 
   // Parser side
   input  packet_t [1:0]                     packet,
-  input  logic [1:0]                        packet_valid,
+  input  logic [1:0][HARTS_PER_ENG-1:0]     packet_hart,
   input  logic                              loss,
   output logic [1:0]                        drops,
   output logic                              entry_write,
@@ -111,8 +109,8 @@ module tdec_hart_queue
       logic       accept1;
       logic [1:0] last;
 
-      arrive0 = packet_valid[0] && packet[0].hart == {2'(INDEX), 2'(h)};
-      arrive1 = packet_valid[1] && packet[1].hart == {2'(INDEX), 2'(h)};
+      arrive0 = packet_hart[0][h];
+      arrive1 = packet_hart[1][h];
       accept0 = arrive0 && !full[h];
       accept1 = arrive1 && !full[h] && !(one_free[h] && accept0);
 

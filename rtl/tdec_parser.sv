@@ -13,7 +13,7 @@ module tdec_parser
   input  logic          column_start,
   output logic          column_ready,
   output packet_t [1:0] packet,
-  output logic [1:0]    packet_valid,
+  output logic [1:0][HARTS-1:0] packet_hart,
   output logic          framing_error,
   output logic          bad_hart
 );
@@ -452,15 +452,19 @@ module tdec_parser
                    + {2'b0, extract_first && !first_hart_ok}
                    + {2'b0, extract_second && !second_hart_ok};
 
-  // A lone packet always leaves in slot 0
+  // A lone packet always leaves in slot 0. Each slot's hart leaves one-hot,
+  // so that a hart queue takes its packets from one flop.
   always_ff @(posedge clk) begin
     if (reset || !aligned) begin
-      packet_valid  <= '0;
+      packet_hart   <= '0;
       framing_error <= 1'b0;
       bad_hart      <= 1'b0;
       bad_pending   <= '0;
     end else begin
-      packet_valid  <= {first_valid && second_valid, first_valid || second_valid};
+      for (int h = 0; h < HARTS; h++) begin
+        packet_hart[0][h] <= first_valid ? first_fields.hart == 4'(h) : second_valid && second_fields.hart == 4'(h);
+        packet_hart[1][h] <= first_valid && second_valid && second_fields.hart == 4'(h);
+      end
       framing_error <= extract_error;
       bad_hart      <= bad_total != '0;
       bad_pending   <= (bad_total > 3'd3) ? 2'd3 : (bad_total == '0) ? 2'd0 : 2'(bad_total - 3'd1);

@@ -12,7 +12,7 @@ module tdec_walk_engine
   input  logic                     reset,
 
   input  packet_t [1:0]            packet,
-  input  logic [1:0]               packet_valid,
+  input  logic [1:0][HARTS_PER_ENG-1:0] packet_hart,
   input  logic                     loss,
   output logic [1:0]               drops,
   output logic                     entry_write,
@@ -65,12 +65,12 @@ module tdec_walk_engine
   logic                           packet_done;
   logic                           marks_done;
 
-  tdec_hart_queue #(.INDEX(INDEX)) u_hart_queue (
+  tdec_hart_queue u_hart_queue (
     .clk              (clk),
     .entry_clk        (entry_clk),
     .reset            (reset),
     .packet           (packet),
-    .packet_valid     (packet_valid),
+    .packet_hart      (packet_hart),
     .loss             (loss),
     .drops            (drops),
     .entry_write      (entry_write),

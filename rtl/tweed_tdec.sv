@@ -150,7 +150,7 @@ module tweed_tdec
   );
 
   packet_t [1:0] packet;
-  logic [1:0] packet_valid;
+  logic [1:0][HARTS-1:0] packet_hart;
   logic       framing_error;
   logic       bad_hart;
   logic       loss;
@@ -164,7 +164,7 @@ module tweed_tdec
     .column_start  (column_start),
     .column_ready  (column_ready),
     .packet        (packet),
-    .packet_valid  (packet_valid),
+    .packet_hart   (packet_hart),
     .framing_error (framing_error),
     .bad_hart      (bad_hart)
   );
@@ -195,8 +195,8 @@ module tweed_tdec
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
     // Packet for this engine's harts
-    assign engine_wake[engine] = (packet_valid[0] && packet[0].hart[3:2] == engine)
-                              || (packet_valid[1] && packet[1].hart[3:2] == engine);
+    assign engine_wake[engine] = |packet_hart[0][engine*HARTS_PER_ENG +: HARTS_PER_ENG]
+                              || |packet_hart[1][engine*HARTS_PER_ENG +: HARTS_PER_ENG];
 
     tdec_clock_gate u_clock_gate (
       .clk         (core_clk),
@@ -220,7 +220,8 @@ module tweed_tdec
       .entry_clk    (entry_clk[engine]),
       .reset        (core_reset),
       .packet       (packet),
-      .packet_valid (packet_valid),
+      .packet_hart  ({packet_hart[1][engine*HARTS_PER_ENG +: HARTS_PER_ENG],
+                      packet_hart[0][engine*HARTS_PER_ENG +: HARTS_PER_ENG]}),
       .loss         (loss),
       .drops        (drops[engine]),
       .entry_write  (entry_write[engine]),
