@@ -55,8 +55,32 @@ module gate_activity;
     end
   end
 
+  // Engine gate enable against the specification's conditions, every cycle,
+  // because a gate held open changes no port either
+  int engine_mismatches = 0;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine_check
+    always @(posedge tweed_tdec_tb.dut.core_clk) begin
+      logic needed;
+      needed = tweed_tdec_tb.dut.core_reset
+            || tweed_tdec_tb.dut.engine_busy[engine]
+            || tweed_tdec_tb.dut.engine_wake[engine]
+            || tweed_tdec_tb.dut.loss
+            || tweed_tdec_tb.dut.engine_access[engine]
+            || tweed_tdec_tb.dut.group_pop[engine];
+      if (tweed_tdec_tb.dut.g_engine[engine].u_clock_gate.enable !== needed) begin
+        engine_mismatches++;
+        if (engine_mismatches <= 5) begin
+          $display("ACTIVITY MISMATCH %0t engine %0d engine gate enable %b, conditions %b",
+                   $time, engine, tweed_tdec_tb.dut.g_engine[engine].u_clock_gate.enable, needed);
+        end
+      end
+    end
+  end
+
   final begin
     $display("ACTIVITY entry gate mismatches %0d", mismatches);
+    $display("ACTIVITY mismatches of engine gates %0d", engine_mismatches);
     for (int engine = 0; engine < ENGINES; engine++) begin
       $display("ACTIVITY engine %0d cycles %0d engine_gate %0d entry_gate %0d",
                engine, cycles, engine_on[engine], entry_on[engine]);

@@ -45,6 +45,9 @@ grep "^ACTIVITY engine " "$build/run.log" > "$build/activity.txt" || fail "no AC
 mismatches=$(sed -n 's/^ACTIVITY entry gate mismatches \([0-9]*\)$/\1/p' "$build/run.log")
 [ -n "$mismatches" ] || fail "no count of entry gate mismatches"
 [ "$mismatches" -eq 0 ] || fail "entry gate enable differs from the entry writes in $mismatches cycles"
+engine_mismatches=$(sed -n 's/^ACTIVITY mismatches of engine gates \([0-9]*\)$/\1/p' "$build/run.log")
+[ -n "$engine_mismatches" ] || fail "no count of engine gate mismatches"
+[ "$engine_mismatches" -eq 0 ] || fail "engine gate enable differs from its conditions in $engine_mismatches cycles"
 
 awk '{
   printf "ACTIVITY engine %s  engine gate %5.1f%%  entry gate %4.1f%%  (%d cycles)\n", $3, 100 * $7 / $5, 100 * $9 / $5, $5
