@@ -21,6 +21,10 @@ reports: $(BUILD)/reports.done
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# An SRAM clock tap moves up the tree while its pin is more than
+# TDEC_TAP_STEP ps (about half a tree level at FF) later than the registers
+# that launch into the macro, and may end up to TDEC_TAP_EARLY ps (about one
+# level) before them. The SRAM inputs keep more than 140 ps of setup placed.
 # Hold is repaired to one margin at the tree and at global route, so that
 # global route mends only what its wires moved. The 15 ps are kept for the
 # estimates' error against extraction, and run 07 left +4.4 ps of hold at
@@ -34,6 +38,8 @@ CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_CLOCK_GATE=ICGx5_ASAP7_75t_SL \
                 TDEC_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
                 TDEC_BALANCE_STEP=23 \
+                TDEC_TAP_STEP=8 \
+                TDEC_TAP_EARLY=25 \
                 TDEC_LEAF_SLEW=50 \
                 TDEC_LEAF_SIZES='BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
                 TDEC_CLUSTER_SIZE=20 \
@@ -173,14 +179,24 @@ backend-reports:
 # a session of its own, the abstract, the GDS, the final netlist and its
 # parasitics. The read-back writes check.log beside them and fails the target
 # when a view does not read back as the database has it.
-# The flow runs at the 1.0 GHz grade's period, and these views are the 800
-# MHz grade's, so their sessions get its period back.
-VIEWS      := $(CURDIR)/build/views
-VIEWS_WORK := $(BUILD)/views_work
-VIEWS_ENV   = TDEC_VIEWS_DIR=$(VIEWS) TDEC_VIEWS_WORK=$(VIEWS_WORK) TDEC_CORE_PERIOD_PS=1250
+# Each grade gets its own set, the 800 MHz grade's in build/views and the
+# 1.0 GHz grade's in build/views_1g, each written and read back with its own
+# core_clk period from the one final database.
+VIEWS_GRADES := views:1250 views_1g:1000
 
 .PHONY: views
 views: $(BUILD)/final.done
+	for grade in $(VIEWS_GRADES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-grade \
+	    VIEWS_NAME=$${grade%:*} VIEWS_PERIOD=$${grade#*:} || exit 1; \
+	done
+
+.PHONY: views-grade
+VIEWS      = $(CURDIR)/build/$(VIEWS_NAME)
+VIEWS_WORK = $(BUILD)/$(VIEWS_NAME)_work
+VIEWS_ENV  = TDEC_VIEWS_DIR=$(VIEWS) TDEC_VIEWS_WORK=$(VIEWS_WORK) TDEC_CORE_PERIOD_PS=$(VIEWS_PERIOD)
+views-grade:
+	test -n "$(VIEWS_NAME)" && test -n "$(VIEWS_PERIOD)"
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	for mode in func shift; do \
@@ -189,17 +205,17 @@ views: $(BUILD)/final.done
 	      $(VIEWS_ENV) TDEC_VIEW_STEP=$$step TDEC_MODE=$$mode TDEC_CORNER=$$corner \
 	        TDEC_SDC=$(CURDIR)/constraints/tweed_tdec_$$mode.sdc $(ORFS) run \
 	        RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl \
-	        RUN_LOG_NAME_STEM=views_$${step}_$${mode}_$$corner || exit 1; \
+	        RUN_LOG_NAME_STEM=$(VIEWS_NAME)_$${step}_$${mode}_$$corner || exit 1; \
 	    done; \
 	  done; \
 	done
 	$(VIEWS_ENV) TDEC_VIEW_STEP=abstract $(ORFS) run \
-	  RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_abstract
+	  RUN_SCRIPT=$(BACKEND_FLOW)/views.tcl RUN_LOG_NAME_STEM=$(VIEWS_NAME)_abstract
 	cp $(RESULTS)/6_final.gds $(VIEWS)/tweed_tdec.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/tweed_tdec.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/tweed_tdec.spef
 	$(VIEWS_ENV) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/check_views.tcl \
-	  RUN_LOG_NAME_STEM=check_views
+	  RUN_LOG_NAME_STEM=$(VIEWS_NAME)_check
 
 # ------------------------------------------------------------------------------
 # Pin orders

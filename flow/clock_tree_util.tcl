@@ -190,3 +190,171 @@ proc delay_pin {iterm master_name name} {
   }
   return $inst
 }
+
+# Hold buffers by the class of the endpoint that they delay, and how many of
+# each class sit on an endpoint whose setup slack (the worst over the loaded
+# corners, SS) is below setup_room ps. A buffer is followed forward through
+# the other buffers of the list to the pins that end its chain.
+proc hold_buffer_table {buffers setup_room} {
+  set listed {}
+  foreach inst $buffers {
+    dict set listed [$inst getName] 1
+  }
+  set table {}
+  foreach inst $buffers {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "hold buffer [$inst getName] drives no net"
+    }
+    set pending [list [$output getNet]]
+    set ends {}
+    set ports 0
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      incr ports [llength [$net getBTerms]]
+      foreach load [input_loads $net] {
+        set load_inst [$load getInst]
+        if {[dict exists $listed [$load_inst getName]]} {
+          set next [$load_inst getFirstOutput]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        } else {
+          lappend ends $load
+        }
+      }
+    }
+    set class other
+    set slack 1e9
+    if {$ports} {
+      set class "output port"
+      foreach bterm [[$output getNet] getBTerms] {
+        set slack [expr {min($slack, [get_property [get_ports [$bterm getName]] slack_max])}]
+      }
+    }
+    foreach end $ends {
+      set master [[$end getInst] getMaster]
+      set pin_name [[$end getMTerm] getName]
+      if {[$master isBlock]} {
+        set class "SRAM input"
+      } elseif {[string match ICG* [$master getName]]} {
+        set class "clock-gate enable"
+      } elseif {$pin_name eq "SI"} {
+        set class "scan input"
+      } elseif {$pin_name eq "SE"} {
+        set class "scan enable"
+      } elseif {$pin_name eq "D"} {
+        set class "register data"
+      }
+      set pin [get_pins [[$end getInst] getName]/$pin_name]
+      set end_slack [get_property $pin slack_max]
+      if {[string is double -strict $end_slack]} {
+        set slack [expr {min($slack, $end_slack)}]
+      }
+    }
+    if {![dict exists $table $class]} {
+      dict set table $class {0 0}
+    }
+    lassign [dict get $table $class] count tight
+    incr count
+    if {$slack < $setup_room} {
+      incr tight
+    }
+    dict set table $class [list $count $tight]
+  }
+  set total 0
+  set total_tight 0
+  puts [format "Hold buffers: %-20s %6s %s" class count "setup slack below $setup_room ps"]
+  dict for {class entry} $table {
+    lassign $entry count tight
+    puts [format "Hold buffers: %-20s %6d %6d" $class $count $tight]
+    incr total $count
+    incr total_tight $tight
+  }
+  puts [format "Hold buffers: %-20s %6d %6d" total $total $total_tight]
+}
+
+# Early arrival of a macro's clock pin less the median early arrival of the
+# core_clk registers that launch into its other inputs
+proc macro_tap_offset {clock_pin launchers} {
+  set arrivals [lsort -real [lmap pin $launchers {get_property $pin arrival_min_rise}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  return [expr {[get_property $clock_pin arrival_min_rise] - $median}]
+}
+
+# Each core_clk SRAM clock buffer (clkbuf_macro_N) moves up the tree one level
+# at a time while its pin is more than step ps later than its launching
+# registers, and the move is kept when it brings the two nearer or leaves
+# the pin at most early ps before them. An early SRAM clock costs setup only
+# on the SRAM's inputs and gives it to its read data. Clocks must be
+# propagated.
+proc level_macro_taps {step early} {
+  set block [ord::get_db_block]
+  set register_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_macro_* [$buffer getName]]} continue
+    set loads [input_loads [[$buffer getFirstOutput] getNet]]
+    if {[llength $loads] != 1} {
+      error "[$buffer getName] drives [llength $loads] pins, expected one SRAM clock pin"
+    }
+    set iterm [lindex $loads 0]
+    set macro [[$iterm getInst] getName]
+    set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+    set clocks [lmap clock [get_property $clock_pin clocks] {get_property $clock full_name}]
+    if {"core_clk" ni $clocks} continue
+
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+      if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+        lappend inputs $pin
+      }
+    }
+    set launchers {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      set cell [get_full_name [get_cells -quiet -of_objects $start]]
+      if {$cell eq $macro || ![dict exists $register_clock_pins $cell]} continue
+      set pin [dict get $register_clock_pins $cell]
+      if {"core_clk" in [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} {
+        lappend launchers $pin
+      }
+    }
+    if {![llength $launchers]} {
+      puts "Clock tap: $macro has no core_clk launching register"
+      continue
+    }
+
+    set offset [macro_tap_offset $clock_pin $launchers]
+    set start_offset $offset
+    set levels 0
+    set note ""
+    while {$offset > $step} {
+      set input [$buffer findITerm A]
+      set parent_net [$input getNet]
+      set driver [$parent_net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        set note ", no buffer above"
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $above
+      estimate_parasitics -placement
+      set moved [macro_tap_offset $clock_pin $launchers]
+      if {abs($moved) >= abs($offset) && ($moved > 0 || -$moved > $early)} {
+        $input disconnect
+        $input connect $parent_net
+        estimate_parasitics -placement
+        set note [format ", %+.1f ps one level up" $moved]
+        break
+      }
+      set offset $moved
+      incr levels
+    }
+    puts [format "Clock tap: %s %d launching registers, early arrival %+.1f ps from their median, %+.1f ps after %d levels up%s" \
+      $macro [llength $launchers] $start_offset $offset $levels $note]
+  }
+}

@@ -142,6 +142,18 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# ------------------------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------------------------
+# A macro whose clock pin is later than the registers that drive its inputs
+# needs hold buffers on those inputs for the difference (release 1.1: bank 2's
+# clock 30 ps behind its address registers at FF, three hold buffers of 377
+# ps on its address pins). Each tap is therefore levelled with the fast
+# corner's early arrivals once the subtrees are balanced.
+level_macro_taps $::env(TDEC_TAP_STEP) $::env(TDEC_TAP_EARLY)
+detailed_placement
+estimate_parasitics -placement
+
 puts "Timing after the tree, before repair"
 report_timing_summary
 
@@ -151,12 +163,21 @@ report_timing_summary
 repair_timing -setup -setup_margin $::env(TDEC_SETUP_MARGIN) -repair_tns 100 -verbose
 
 # Hold buffers are counted from the instances the repair adds
-set before [llength [$block getInsts]]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 unset_dont_use [get_lib_cells $::env(TDEC_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(TDEC_HOLD_MARGIN) \
   -setup_margin $::env(TDEC_SETUP_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(TDEC_HOLD_CELLS)]
-puts "Clock tree: [expr {[llength [$block getInsts]] - $before}] hold buffers added"
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+puts "Clock tree: [llength $hold_buffers] hold buffers added"
 
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -169,6 +190,7 @@ estimate_parasitics -placement
 puts "Timing after repair"
 report_timing_summary
 report_clock_skew
+hold_buffer_table $hold_buffers 100
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

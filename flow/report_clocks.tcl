@@ -140,4 +140,52 @@ foreach clock [dict keys $figures] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Trunk and subtree starts
+# ------------------------------------------------------------------------------
+# core_clk runs from its port through the trunk buffer to the heads of its
+# subtrees: a clock gate for each gated subtree and the register root buffer
+# for the ungated registers, each perhaps behind the balance step's delay
+# buffers. The trunk buffer's own delay is taken from its input pin to its
+# output pin, and a subtree starts at its head's output.
+set trunk [get_cells -quiet core_clk_trunk]
+if {$trunk eq ""} {
+  failure "no core_clk trunk buffer"
+} else {
+  set trunk_in [get_property [get_pins core_clk_trunk/A] arrival_max_rise]
+  set trunk_out [get_property [get_pins core_clk_trunk/Y] arrival_max_rise]
+  puts ""
+  set trunk_cell [get_property $trunk ref_name]
+  puts [format "Trunk buffer %s: input %.1f ps, output %.1f ps, delay %.1f ps" \
+    $trunk_cell $trunk_in $trunk_out [expr {$trunk_out - $trunk_in}]]
+  figure trunk cell $trunk_cell \
+    input $trunk_in output $trunk_out delay [expr {$trunk_out - $trunk_in}]
+  set heads {}
+  foreach cell [get_cells -hierarchical -quiet *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend heads [list [get_full_name $cell] CLK GCLK]
+    }
+  }
+  lappend heads [list core_clk_registers_root A Y]
+  puts [format "%-40s %10s %10s %10s" Head Input Output Delay]
+  foreach head $heads {
+    lassign $head name input output
+    set in_pin [get_pins -quiet $name/$input]
+    set out_pin [get_pins -quiet $name/$output]
+    if {$in_pin eq "" || $out_pin eq ""} {
+      failure "subtree head $name has no $input or $output pin"
+      continue
+    }
+    set arrival_in [get_property $in_pin arrival_max_rise]
+    set arrival_out [get_property $out_pin arrival_max_rise]
+    if {![finite $arrival_in] || ![finite $arrival_out]} {
+      failure "subtree head $name has no arrival"
+      continue
+    }
+    puts [format "%-40s %7.1f ps %7.1f ps %7.1f ps" $name $arrival_in $arrival_out \
+      [expr {$arrival_out - $arrival_in}]]
+    figure subtree head $name input $arrival_in start $arrival_out
+  }
+}
+
 finish_report "report_clocks ($corner)" clocks_$corner

@@ -323,7 +323,24 @@ paragraph "The sinks that set the latest and earliest figures are given below."
 table "Latest and earliest sinks" {Clock Corner "Latest sink" "Earliest sink"} {l l l l} \
   [lsort -index 0 $section_rows]
 
-heading "3.2 Slew in the clock trees" -
+heading "3.2 Trunk and subtree starts" -
+paragraph "core_clk runs from its port through one trunk buffer to the head of
+  each subtree: a clock gate for each gated subtree and a root buffer for
+  the ungated registers and SRAMs. The trunk buffer's delay is its output's
+  late arrival less its input's, and a subtree starts at its head's output.
+  The figures at both corners are given below."
+foreach corner {slow fast} {
+  set trunk [record [dict get $figures clocks_$corner] trunk]
+  set rows [list [list "``core_clk_trunk`` ([dict get $trunk cell])" \
+    [ps [dict get $trunk input]] [ps [dict get $trunk output]]]]
+  foreach row [records [dict get $figures clocks_$corner] subtree] {
+    lappend rows [list "``[dict get $row head]``" [ps [dict get $row input]] [ps [dict get $row start]]]
+  }
+  table "Trunk and subtree heads of core_clk at [dict get $corner_names $corner]" \
+    {Cell Input Output} {l r r} $rows
+}
+
+heading "3.3 Slew in the clock trees" -
 paragraph "The slew of a clock tree is the worst rise or fall slew over every pin
   that the clock reaches, from the tree buffers and clock gates to the sinks.
   The constraints set no limit on it, so it is reported here and not judged.
