@@ -25,7 +25,7 @@ proc is_physical {master} {
 # ------------------------------------------------------------------------------
 # Utilization at the floorplan
 # ------------------------------------------------------------------------------
-# Cells and macros over the core, taps aside, within one point of the target
+# Cells and macros over the core, taps aside, under the ceiling
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
 set floorplan [[$floorplan_db getChip] getBlock]
@@ -39,8 +39,8 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "Utilization at the floorplan: %.2f%%" $utilization]
-if {abs($utilization - $::env(TDEC_UTILIZATION)) > 1.0} {
-  finding [format "utilization %.2f%% is not within a point of %s%%" $utilization $::env(TDEC_UTILIZATION)]
+if {$utilization > $::env(TDEC_MAX_UTILIZATION)} {
+  finding [format "utilization %.2f%% is over %s%%" $utilization $::env(TDEC_MAX_UTILIZATION)]
 }
 
 # ------------------------------------------------------------------------------
@@ -55,6 +55,11 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, aspect %.4f" \
   [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $aspect]
 if {abs($aspect / $::env(TDEC_ASPECT) - 1) > 0.005} {
   finding [format "die aspect %.4f is not %s to 1" $aspect $::env(TDEC_ASPECT)]
+}
+foreach {size setting} [list [$die dx] TDEC_DIE_WIDTH [$die dy] TDEC_DIE_HEIGHT] {
+  if {abs([microns $size] - $::env($setting)) > 0.0005} {
+    finding [format "die is %.3f um, not the outline's %s um (%s)" [microns $size] $::env($setting) $setting]
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -65,8 +65,13 @@ export HOLD_SLACK_MARGIN  = 15
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export TDEC_UTILIZATION = 54
-export TDEC_ASPECT      = 1.25
+# The outline of RTL freeze (54% of release 1.0's core), kept by every
+# release. The placer's density target of 0.62 needs the cells and macros
+# under 60% of the core.
+export TDEC_DIE_WIDTH       = 200.448
+export TDEC_DIE_HEIGHT      = 160.380
+export TDEC_ASPECT          = 1.25
+export TDEC_MAX_UTILIZATION = 60
 export TDEC_WEST_STRIP  = 22
 export TDEC_MACRO_HALO  = 2
 
