@@ -167,3 +167,31 @@ outcome of the tests that release 1.2's first part runs.
        chip's power and IR budgets                           bumps only; the integration notes give each      configurations, in the integration notes
                                                              grade's power and IR drop as requirements
    ==  ==========================================  ========  ===============================================  ================================================
+
+The results of release 1.2's second part against these findings are given
+below. Runs 12 and 13 placed the design on dies that had grown with the
+netlist, so their timing is that of a less dense layout than the outline's.
+
+.. table:: Results of the speed grade's second part
+
+   ==  ===============================================================================  ==========
+   \#  Result                                                                           Run
+   ==  ===============================================================================  ==========
+   1   Stage R registers the hart's address, head entry and walk state, and stage T     12, 14
+       adds from them. Trial G: stage T's worst endpoint +169.2 ps at SS with ideal
+       clocks, the engines' worst +22.5 ps in stage N. In the outline: +172.3 ps
+       and +17.0 ps
+   2   ``rec_tready`` drives the output and skid registers through a planned tree of    12
+       5 roots and 48 leaves. Trial G at SS with ideal clocks: ``rec_tready`` to the
+       skid registers +89.6 ps, to the output registers +131.7 ps, ``cfg_tready``
+       +110.3 ps. No sign-off port figure of release 1.2 yet
+   3   Every bench run passes at both periods with walk 1.0000 and parser 1.0000 on     12
+       the RTL of commit d410532
+   4   Trial G met the rule with release 1.1's latencies (+32.1 ps), not with ideal     12, 13, 14
+       clocks (+22.5 ps). On its grown die the tree gave +19.8 ps, global route
+       +10.3 ps and the final database +14.4 ps at SS in the flow. In the outline
+       the placement met the rule the same way (+17.0 ps ideal, +30.1 ps with the
+       latencies), and the tree was started
+   5   Not measured: run 13's sign-off runs were stopped on the grown die, and          13
+       release 1.2 has no layout at the outline yet
+   ==  ===============================================================================  ==========

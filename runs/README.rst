@@ -18,7 +18,12 @@ a reason from a report, a review or a failing test. Run 10 changed the RTL at
 commit ea0b359, adding the hart-queue entry gates, for the standard-cell
 power report of release 1.0. Run 11 builds nothing: it judges run 10's
 layout with the 1.0 GHz grade's configuration, so its WNS and TNS are at
-1.0 ns.
+1.0 ns. Run 12 changed the RTL for 1.0 ns (commits 6eb591e to d410532), and
+its WNS is trial G's placed figure at 1.0 ns with ideal clocks. Runs 12 and
+13 were placed on dies that had grown with the netlist, not in the outline,
+and run 13's figures are the flow's own, not sign-off's. From run 12
+on the flow builds at 1.0 ns, and WNS and TNS are those of the 1.0 GHz
+grade.
 
 .. table:: Runs
 
@@ -36,4 +41,6 @@ layout with the 1.0 GHz grade's configuration, so its WNS and TNS are at
    09   Release 1.0 build               sign-off   +0.008  0.0     +0.007  0         0/0    17,153
    10   Entry clock gates, release 1.1  sign-off   +0.018  0.0     +0.008  0         0/0    17,217
    11   Run 10's layout at 1.0 ns       sign-off   -0.232  -421.7  +0.008  n/a       n/a    17,217
+   12   RTL at 1.0 ns, placement gate   placement  +0.022  0.0     n/a     n/a       n/a    17,805
+   13   Layout on a grown die           GDS        +0.014  0.0     +0.010  0         0      18,419
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========

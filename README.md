@@ -47,15 +47,34 @@ change after the freeze of release 1.0, made for that release's power report
 
 Release 1.2 is a 1.0 GHz grade of the block (core_clk at 1.0 ns in `func`),
 judged with release 1.1 by a second configuration, signoff/tweed_tdec_1g.toml,
-which includes the locked 1.0 GHz limits. Its first part is done and is
-recorded as run 11. The testbench and the cases hold at both periods. With
-them the function checks of both configurations pass at commit 7981bd0 (29 of
-30 mutants caught at each grade), and the gate-level runs of both on release
-1.1's netlists pass at 334c74d (24 of 24 each). Release 1.1's layout was timed
-at 1.0 ns, and the specification (section 10.4) states the grade's budgets
-and the RTL work that the list sets. The 1.0 GHz grade is not signed off:
-release 1.1's layout misses setup at 1.0 ns by 231.5 ps at SS on 4,829
-endpoints, and no RTL has been changed for timing yet.
+which includes the locked 1.0 GHz limits. It is not released yet, and
+release 1.1 stays the signed-off release. Its first part (run 11) made the
+testbench and the cases hold at both periods and set the grade's budgets in
+the specification (section 10.4). Its second part has so far changed the
+RTL for 1.0 ns and built the flow's clock-tree, report and view changes:
+
+* Run 12: the walk engines, hart queues, parser, configuration, lanes and
+  deskew were changed at the endpoints of release 1.1 at 1.0 ns (commits
+  6eb591e to d410532). Both configurations pass bench (walk 1.0000, parser
+  1.0000), coverage (98.9% / 98.2%) and mutants (28 and 27 of 30, 20 of 20
+  control) at d410532, and `make formal`, the four-state run and `make
+  activity` pass.
+* Run 13 built a layout to GDS at 1.0 ns (+14.4 ps of setup at SS in the
+  flow's final report, no router violation) on a die that had grown to
+  207.252 x 165.780 um with the netlist, because the floorplan sized the die
+  from the cell area at 54%. The placement trials of run 12 had grown dies
+  too. Its sign-off runs were stopped, and none of its figures is a
+  sign-off figure.
+* Run 14 places the design in release 1.1's outline (200.448 x 160.380 um,
+  57.4% of the core at the floorplan) and judges the placement gate there.
+  The placement meets the specification's rule with release 1.1's subtree
+  latencies (+30.1 ps at SS, +17.0 ps with ideal clocks, no failing
+  endpoint), and the pin order regenerated from it is identical to release
+  1.1's.
+
+Neither grade of release 1.2's RTL is signed off. The layout at the outline,
+its sign-off with both configurations, the release sequence and release
+1.2's hand-off views are the next work.
 
 The DRC deck ran on the windows that the sign-off draws, not on the whole
 die. Timing, power and IR drop rest on typical-only SRAM views with a 10%
@@ -70,13 +89,24 @@ from that build.
 
 | Release | Release commit | Build | Flow commit | Change |
 | --- | --- | --- | --- | --- |
-| 1.0 | c3e4fc9 | run 09 | make final at 8b2edf8, ECO and final stages at a800178 | First signed-off release |
+| 1.0 | c3e4fc9 | run 09 | make final at 8b2edf8, ECO and final stages at a800178 | First signed-off release, 800 MHz |
 | 1.1 | eff2191 | run 10 | eff2191 (make final at ea0b359, ECO and final stages at a76eff5 and eff2191) | Entry clock gates, 19.68 mW standard-cell power |
 
-To rebuild release 1.0, clone the repository, check out c3e4fc9 with the
-locked limits beside the clone and an empty build folder, and run
-`make signoff SIGNOFF_ARGS=--release`. Release 1.1 is rebuilt the same way
-from eff2191, or from any later commit of main up to this README's.
+Release 1.2, the 1.0 GHz grade on the same layout, is not released yet.
+
+To rebuild a release, clone the repository, check out its release commit
+with an empty build folder, and run `make signoff SIGNOFF_ARGS=--release`.
+Release 1.1 builds from eff2191 and from every later commit up to df75164.
+The commits from 6eb591e on, the first RTL change of release 1.2, build
+release 1.2's design only.
+
+The commits of releases 1.0 and 1.1 predate the testbench, the cases and
+the 1.0 GHz limits that are locked today. A sign-off of those commits beside
+today's locked files therefore fails its lock check, and its verdict is
+FAIL. Its other checks judge that commit's own testbench, constraints and
+layout against the limits that the commit holds, so they should give the
+figures that the release recorded. Such a rebuild of release 1.0 or 1.1
+beside today's locked files was not run.
 
 ## Targets
 
@@ -131,6 +161,20 @@ the 800 MHz grade's.
 | Static IR drop, VDD / VSS | 3% each | 2.52% / 2.50% (release 1.1's layout) | sign-off ir |
 | Total power on the workload | none | 83.07 mW: 24.83 standard cells, 58.24 SRAMs | sign-off power, estimate |
 
+### Release 1.2 targets
+
+Release 1.2 adds these targets of its own to the limits of both grades. The
+limits do not carry them, so the sign-off does not judge them. None has a
+figure from release 1.2's layout at the outline yet.
+
+| Target | Grade | Bound | Release 1.1 | Release 1.2 |
+| --- | --- | --- | --- | --- |
+| Standard-cell power on the workload | 800 MHz | at most 21.0 mW | 19.68 mW (run 10) | not measured |
+| Standard-cell power on the workload | 1.0 GHz | at most 26.0 mW | 24.83 mW on release 1.1's layout (run 11) | not measured |
+| Cell area | both | at most 13,600 um2 | 12,388 um2 | not measured; 16,717 um2 after synthesis against release 1.1's 15,754 |
+| SLVT share of cells | both | stated (limit 35%) | 11.2% | not measured; 3.9% at trial G's placement |
+| Synthesized cells | both | under 100,000 (locked) | 86,763 | 95,033 (run 14's synthesis) |
+
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents, the pin
@@ -152,23 +196,31 @@ Open, and left as they are:
   assumed.
 * The tree step adds 3,466 hold buffers (3,172 in release 1.0). Most serve
   the 15 ps hold margin on scan hops inside one leaf, whose slack before
-  repair lies between 0 and 15 ps (run 08).
+  repair lies between 0 and 15 ps (run 08). On run 13's grown die it added
+  3,558, of which 3,075 are on scan inputs and 99 on paths with less than
+  100 ps of setup at SS.
 * core_clk's latest sink is at 317.9 ps at SS against 350 ps (309.8 ps in
-  release 1.0). The trunk buffer drives six gates since release 1.1, and its
-  longer net is the likely cause.
+  release 1.0). On run 13's tree the pin wire to the trunk buffer took
+  42.2 ps at SS and the buffer 41.2 ps, and the balance step's whole-buffer
+  delays in front of the early subtrees set the rest; the clock report now
+  gives these figures at both corners.
 * A mutant that only widens an entry gate's enable changes no port, because
   every entry also holds on its write enable, so the bench cannot catch it.
   `make activity` now checks every cycle of the workload that each entry
   gate's enable is the OR of its engine's entry write enables, and it failed
   on a copy with a widened enable (run 11, section 5). The sign-off's mutant
   sample has still drawn none.
-* The 1.0 GHz grade is not signed off. Release 1.1's layout misses setup at
-  1.0 ns by 231.5 ps at SS (4,829 endpoints, most of them in the walk
-  engines, their hart queues and return stacks, the configuration, the
-  formatter's `rec_tready` registers and the parser), and by 33.4 ps at the
-  typical corner on `rec_tready`. The RTL push, a layout built at 1.0 ns and
-  that grade's hand-off views are the next work. Until then the 1.0 GHz
-  requirement on the chip's power and IR budget is the plan's estimate.
+* Release 1.2 is not built at the outline yet (run 14), so neither grade of
+  its RTL is signed off, and its power, IR drop, cell area and hand-off views
+  are not measured. Until then the 1.0 GHz requirement on the chip's power
+  and IR budget is the plan's estimate, and release 1.1's layout misses
+  setup at 1.0 ns by 231.5 ps at SS (run 11).
+* Sign-off mutant 8 holds an engine's clock-gate enable at 1, which changes
+  no port, so the locked bench cannot catch it. `make activity` compares
+  each engine gate's enable with the specification's conditions in every
+  workload cycle and failed on a copy with the enable held at 1 (run 12).
+  Mutant 26 (`u_parser.slot_header[76]` held at 1) survives the 1.0 GHz
+  bench only; why its cases leave that bit without effect was not traced.
 * At 1.0 GHz the testbench's lanes 0 and 3 keep one phase against
   `core_clk`, because their 2.000 ns clocks are exact multiples of 1.0 ns.
   Lanes 1 and 2 drift through every phase at both grades.
@@ -177,6 +229,11 @@ Open, and left as they are:
 * The testbench allows a resumed hart's sync packet 10 ns after a lane
   reset's release, while the interface lets the lane flush drop words up to
   12 ns after it. No run has failed on the difference.
+* The case generator sets the reference model's ratio of core cycles to a
+  lane line by writing the model's module constant from outside
+  (`set_ratio` in model/gen_cases.py), once for each grade. The model takes
+  no ratio of its own, so a model used without the generator runs at the
+  800 MHz ratio.
 * OpenSTA in the installed OpenROAD disables an ASAP7 ICG cell's default CLK
   to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
   1 and carrying only the falling edge, is in force. In shift mode the
@@ -239,14 +296,15 @@ Python 3. Only the ASAP7 kit is used.
 | `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the entry-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 334c74d took 26.3 minutes on an otherwise idle machine (15 passed, 0 failed), against the aim of 20. On the same machine and day release 1.0 (c3e4fc9) took 24.3 minutes, against 18.7 on an earlier day, so most of the excess is the machine's. The 2.1 minutes more than release 1.0 are in the flow lane, the critical path, where global placement runs more routability rounds on release 1.1's netlist (runs/, run 11, section 8). |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
-| `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
+| `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the trunk buffer and the start of each core_clk subtree, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
 | `make signoff` | The whole chain to GDS, `signoff run signoff/tweed_tdec.toml`, the reports, the four-state, scan shift and formal runs; it fails at the end if any of them failed. `SIGNOFF_ARGS` passes options such as `--release --record` |
-| `make views` | The hand-off views in build/views/: GDS, abstract LEF, standalone SDC and a Liberty model for each mode and corner, final netlist and SPEF, then reads every view back into check.log and fails if one does not match the database |
+| `make views` | The hand-off views of each grade, the 800 MHz grade's in build/views/ and the 1.0 GHz grade's in build/views_1g/: GDS, abstract LEF, standalone SDC and a Liberty model for each mode and corner, final netlist and SPEF, then reads every view back into check.log and fails if one does not match the database |
 | `make scan`, `make fourstate`, `make formal`, `make elaboration` | The scan shift simulation through all twelve chains, the four-state reset simulation, the SBY proofs, and the engine-count elaboration check |
 | `make flow-paths` | The five worst setup paths at SS under the flow's own constraints |
 | `make grade-timing` | The final database timed at 1.0 ns at SS and FF and at 1.25 ns at SS: failing endpoints by unit and slack band, each unit's worst path and loop stage, the port paths and the clock-gate enables |
+| `make grade-placed` | The placed database timed at the flow's period at SS and FF, with ideal clocks and with release 1.1's subtree latencies: failing endpoints by unit and slack band, the engines by loop stage, each unit's worst path, the port groups and the clock-gate enables, in build/flow/grade_placed/; the specification's rule for starting the clock tree (section 10.4.4) reads its SS figures |
 | `make signoff-1g` | `signoff run signoff/tweed_tdec_1g.toml` on the final database, the 1.0 GHz grade's sign-off |
-| `make activity`, `make power-estimate`, `make power-split` | The clock gates' enable counts on the workload; the clock network's power on the tree database with those counts; the sign-off's per-instance power of the final database by unit and kind |
+| `make activity`, `make power-estimate`, `make power-split` | The clock gates' enable counts on the workload, with each gate's enable checked against its conditions in every cycle; the clock network's power on the tree database with those counts; the sign-off's per-instance power of the final database by unit and kind |
 | `make pin-order` | doc/pin_order.rst from the final database |
 | `make picture` | doc/images/layout.png from the final database |
 | `make cases` | Regenerates tests/cases/ from the reference model |
