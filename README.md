@@ -34,10 +34,12 @@ levels and faults had nothing to judge (ASAP7 has no antenna rules, and the
 block has no ECO configuration, hardened level or planted fault). In both
 runs the project's clock, Gray-bus, Vt and utilization reports and the
 four-state, scan shift and formal runs passed, and `make views` built the
-hand-off views and read every one back. Nothing of the 800 MHz configuration
-stands in signoff/pending or tb/pending. The 1.0 GHz configuration's three
-rows there are its setup misses on release 1.1's layout and its figures,
-which are not recorded until a layout is built for that grade.
+hand-off views and read every one back. At that release nothing of the 800
+MHz configuration stood in signoff/pending or tb/pending. Since the RTL
+changed for release 1.2, signoff/pending holds the record rows of both
+configurations, whose recorded figures are release 1.1's, and the 1.0 GHz
+configuration's setup misses on release 1.1's layout, until release 1.2's
+layout is signed off.
 
 Release 1.1 cuts the standard cells' power on the workload from 25.46 mW to
 19.68 mW with a clock gate over each engine's hart-queue entries, at
@@ -70,7 +72,9 @@ RTL for 1.0 ns and built the flow's clock-tree, report and view changes:
   The placement meets the specification's rule with release 1.1's subtree
   latencies (+30.1 ps at SS, +17.0 ps with ideal clocks, no failing
   endpoint), and the pin order regenerated from it is identical to release
-  1.1's.
+  1.1's. The tree step left +22.3 ps of setup at SS and +15.0 ps of hold at
+  FF with 3,470 hold buffers, and global routing had no overflow and left
+  +11.5 ps, all at 1.0 ns in the flow's own timing. ROUTE_STATUS
 
 Neither grade of release 1.2's RTL is signed off. The layout at the outline,
 its sign-off with both configurations, the release sequence and release
@@ -259,11 +263,13 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
-* CI takes 26.3 minutes on this machine against its aim of 20, and release
-  1.0's CI takes 24.3 there. Stopping its flow at global placement, all that
-  the requirements ask of it, would save about 6.8 minutes, but the
-  placement checks would then read an unlegalized database; this was not
-  tried.
+* CI took 26.3 minutes on an idle machine at 334c74d, against its aim of
+  20, and release 1.0's 24.3 there. Since then its flow lane also builds the
+  `rec_tready` tree and places a larger netlist in a denser core; the run of
+  1f65964 took 38.9 minutes on 7 CPUs and was not timed on an idle machine.
+  Stopping its flow at global placement, all that the requirements ask of
+  it, would save about 6.8 minutes and the tree's 4, but the placement
+  checks would then read an unlegalized database; this was not tried.
 
 ## Tools
 
@@ -293,7 +299,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the entry-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 334c74d took 26.3 minutes on an otherwise idle machine (15 passed, 0 failed), against the aim of 20. On the same machine and day release 1.0 (c3e4fc9) took 24.3 minutes, against 18.7 on an earlier day, so most of the excess is the machine's. The 2.1 minutes more than release 1.0 are in the flow lane, the critical path, where global placement runs more routability rounds on release 1.1's netlist (runs/, run 11, section 8). |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the clock-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 1f65964 passed (15 passed, 0 failed) in 38.9 minutes with all its steps on 7 CPUs while a layout run held the other 8; the flow lane took 34.9 minutes of it. It was not timed on an otherwise idle machine. A clean-clone run of 334c74d took 26.3 minutes on an otherwise idle machine, and release 1.0 (c3e4fc9) 24.3 minutes on the same day. The flow lane, CI's critical path, now also builds the `rec_tready` tree (about 4 minutes on 8 threads) and places 95,033 cells instead of 86,763 in a core at 57.4% instead of 54%, so CI is expected to run several minutes over 26.3 minutes on an idle machine, against the aim of 20. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the trunk buffer and the start of each core_clk subtree, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
