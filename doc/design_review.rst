@@ -191,7 +191,8 @@ netlist, so their timing is that of a less dense layout than the outline's.
        clocks (+22.5 ps). On its grown die the tree gave +19.8 ps, global route
        +10.3 ps and the final database +14.4 ps at SS in the flow. In the outline
        the placement met the rule the same way (+17.0 ps ideal, +30.1 ps with the
-       latencies); the tree gave +22.3 ps and global route +11.5 ps at SS
+       latencies); the tree gave +22.3 ps, global route +11.5 ps and the routed,
+       extracted database +41.5 ps at SS in the flow. No sign-off figure yet
    5   Not measured: run 13's sign-off runs were stopped on the grown die, and          13
        release 1.2 has no layout at the outline yet
    ==  ===============================================================================  ==========

@@ -157,3 +157,30 @@ margin at SS. Its repair resized 4 cells and inserted 7 buffers, which left
 +11.5 ps of setup at SS at 1.0 ns, and it added 157 hold buffers (run 13:
 142, release 1.1: 174). With no overflow and setup met, detailed routing
 was started.
+
+5 Detailed Route
+================
+
+Detailed routing ran from 06:10 to 07:07 on eight threads and ended with no
+violation after six passes (36,367 markers after the first, then 5,734,
+4,136, 160, 4 and 0), with 610,806 um of wire against run 13's 605,706
+um on the grown die.
+
+The ECO stage's extraction and swap session then ran on the routed
+database. With the extracted parasitics and the flow's constraints at 1.0
+ns it read +41.5 ps of setup at SS and +5.3 ps of hold at FF (run 13 on the
+grown die: +14.5 and +8.0 ps). It swapped four cells for slew and one for
+hold, left no driver over its slew limit, and gave +41.5 ps and +9.2 ps.
+These are the flow's own figures, not sign-off's. The ECO's routing step
+and the final stage were still running when this record was written.
+
+6 Not Done in This Run
+======================
+
+The ECO's routing step, the final stage, both configurations' sign-off, the release
+sequence, the hand-off views of both grades, ``make grade-timing`` on the
+final database, the power split, the picture and the regenerated pin order
+from the final database were not run on this layout. The insertion delay
+of ``core_clk`` on the tree database (336.4 ps at SS against 350 ps) is the
+figure nearest its limit, and it has not been measured on the extracted
+layout yet.

@@ -74,7 +74,11 @@ RTL for 1.0 ns and built the flow's clock-tree, report and view changes:
   endpoint), and the pin order regenerated from it is identical to release
   1.1's. The tree step left +22.3 ps of setup at SS and +15.0 ps of hold at
   FF with 3,470 hold buffers, and global routing had no overflow and left
-  +11.5 ps, all at 1.0 ns in the flow's own timing. ROUTE_STATUS
+  +11.5 ps, all at 1.0 ns in the flow's own timing. Detailed routing ended
+  with no violation (610,806 um of wire), and the ECO stage read +41.5 ps of
+  setup at SS and +9.2 ps of hold at FF on the extracted routed database at
+  1.0 ns, in the flow's own timing. The final stage, the sign-off of both
+  configurations and the release follow.
 
 Neither grade of release 1.2's RTL is signed off. The layout at the outline,
 its sign-off with both configurations, the release sequence and release
@@ -197,17 +201,20 @@ Open, and left as they are:
 
 * The design has 86,763 cells against the plan's 50,000 with three engines
   (runs 01 and 03), so the block and its clock tree are larger than the plan
-  assumed.
+  assumed. Release 1.2's RTL synthesizes to 95,033 cells, 57.4% of the
+  outline's core at the floorplan (run 14).
 * The tree step adds 3,466 hold buffers (3,172 in release 1.0). Most serve
   the 15 ps hold margin on scan hops inside one leaf, whose slack before
-  repair lies between 0 and 15 ps (run 08). On run 13's grown die it added
-  3,558, of which 3,075 are on scan inputs and 99 on paths with less than
-  100 ps of setup at SS.
+  repair lies between 0 and 15 ps (run 08). On release 1.2's placement in
+  the outline it added 3,470, of which 3,028 are on scan inputs and 61 on
+  paths with less than 100 ps of setup at SS, all of those ahead of logic
+  gates (run 14).
 * core_clk's latest sink is at 317.9 ps at SS against 350 ps (309.8 ps in
-  release 1.0). On run 13's tree the pin wire to the trunk buffer took
-  42.2 ps at SS and the buffer 41.2 ps, and the balance step's whole-buffer
-  delays in front of the early subtrees set the rest; the clock report now
-  gives these figures at both corners.
+  release 1.0). On release 1.2's tree it is 336.4 ps on the placement
+  estimate (run 14). The pin wire to the trunk buffer takes 41.0 ps at SS
+  and the buffer 40.6 ps, and the balance step pads the early subtree heads
+  with 14 whole buffers; the clock report now gives these figures at both
+  corners.
 * A mutant that only widens an entry gate's enable changes no port, because
   every entry also holds on its write enable, so the bench cannot catch it.
   `make activity` now checks every cycle of the workload that each entry
