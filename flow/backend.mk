@@ -94,10 +94,12 @@ $(BUILD)/route.done: $(BUILD)/grt.done
 # bank's data pins, leaves no less than run 09's +7.0 ps where setup room
 # allows. A driver still over its slew limit then gets the next stronger size
 # where its own pin is over, or has its net split where only its loads are,
+# an input port that reaches logic gets a buffer at its pin for that logic,
 # and only those nets are routed again.
 ECO_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_ECO_PASSES=4 \
                 TDEC_ECO_SPLIT_LOADS=24 \
+                TDEC_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_SL \
                 TDEC_SETUP_MARGIN=5 \
                 TDEC_HOLD_MARGIN=8 \
                 TDEC_HOLD_SETUP_ROOM=50 \

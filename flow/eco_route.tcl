@@ -1,12 +1,14 @@
 # ==============================================================================
-# eco_route.tcl : stronger drivers and split nets for slew misses
+# eco_route.tcl : port buffers, stronger drivers and split nets
 # ==============================================================================
 
-# A driver whose pins stay over their slew limit after the flavour swaps gets
-# the next stronger size of its cell where its own pin is over, and has its
-# net split where only its loads are. The new and wider cells are legalized
-# alone and their nets are routed again by an incremental global and detailed
-# route, while every other wire stays as it is.
+# An input port whose net reaches logic other than a buffer gets a buffer at
+# its pin for that logic. A driver whose pins stay over their slew limit
+# after the flavour swaps gets the next stronger size of its cell where its
+# own pin is over, and has its net split where only its loads are. The new
+# and wider cells are legalized alone and their nets are routed again by an
+# incremental global and detailed route, while every other wire stays as it
+# is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_swap.odb 5_4_swap.sdc
 source $::env(TDEC_FLOW_DIR)/eco_util.tcl
@@ -17,9 +19,33 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
+# Input ports whose net reaches a cell other than a buffer. The placement
+# stage's rec_tready tree hangs the ready's decode gates on the port itself,
+# beside the tree's root buffer.
+proc ports_on_logic {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend loads $iterm
+    }
+    if {[llength $loads]} {
+      lappend ports [list $bterm $loads]
+    }
+  }
+  return $ports
+}
+
 set drivers [slew_drivers]
+set ports [ports_on_logic]
 puts "ECO route: [llength $drivers] drivers of pins over their slew limit"
-if {![llength $drivers]} {
+puts "ECO route: [llength $ports] input ports on logic without a buffer"
+if {![llength $drivers] && ![llength $ports]} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -49,6 +75,37 @@ proc stronger {master} {
 source $::env(TDEC_FLOW_DIR)/global_route.tcl
 remove_fillers
 global_route -start_incremental
+set resized {}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each input port reaches its logic through a buffer (TDEC_ECO_PORT_BUFFER)
+# at the pin, which takes the port's logic loads. The port's buffers stay on
+# the port, so the rec_tready tree keeps its root's load and its paths, and
+# only the decode gates' paths gain the new buffer's delay.
+foreach entry $ports {
+  lassign $entry bterm loads
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set name [$bterm getName]_eco_input
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TDEC_ECO_PORT_BUFFER)] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lappend resized $buffer
+  puts "ECO route: $name ($::env(TDEC_ECO_PORT_BUFFER)) drives [llength $loads] loads of [$bterm getName]:\
+    [join [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
+}
+if {[llength [ports_on_logic]]} {
+  error "input ports still on logic: [lmap entry [ports_on_logic] {[[lindex $entry 0] getName]}]"
+}
 
 # ------------------------------------------------------------------------------
 # Split nets
@@ -145,7 +202,6 @@ proc driver_pins_over {} {
 }
 
 set split_count 0
-set resized {}
 set over [driver_pins_over]
 set upsize {}
 foreach name $drivers {
