@@ -148,8 +148,7 @@ signoff: $(BUILD)/final.done
 	$(MAKE) --no-print-directory formal || failed=1; \
 	exit $$failed
 
-# The 1.0 GHz grade's sign-off of the same final database. Its misses stand in
-# signoff/pending until release 1.2's layout is built at 1.0 ns.
+# The 1.0 GHz grade's sign-off of the same final database
 .PHONY: signoff-1g
 signoff-1g: $(BUILD)/final.done
 	signoff run signoff/tweed_tdec_1g.toml $(SIGNOFF_ARGS)

@@ -170,7 +170,8 @@ outcome of the tests that release 1.2's first part runs.
 
 The results of release 1.2's second part against these findings are given
 below. Runs 12 and 13 placed the design on dies that had grown with the
-netlist, so their timing is that of a less dense layout than the outline's.
+netlist; run 14 is the layout in the outline that both configurations
+signed off as release 1.2.
 
 .. table:: Results of the speed grade's second part
 
@@ -179,20 +180,26 @@ netlist, so their timing is that of a less dense layout than the outline's.
    ==  ===============================================================================  ==========
    1   Stage R registers the hart's address, head entry and walk state, and stage T     12, 14
        adds from them. Trial G: stage T's worst endpoint +169.2 ps at SS with ideal
-       clocks, the engines' worst +22.5 ps in stage N. In the outline: +172.3 ps
-       and +17.0 ps
-   2   ``rec_tready`` drives the output and skid registers through a planned tree of    12
-       5 roots and 48 leaves. Trial G at SS with ideal clocks: ``rec_tready`` to the
-       skid registers +89.6 ps, to the output registers +131.7 ps, ``cfg_tready``
-       +110.3 ps. No sign-off port figure of release 1.2 yet
-   3   Every bench run passes at both periods with walk 1.0000 and parser 1.0000 on     12
-       the RTL of commit d410532
+       clocks, the engines' worst +22.5 ps in stage N. On the final database at 1.0 ns
+       and SS: the engines' worst +46.3 ps (stage N), +77.4 ps into the stage T
+       registers, and no failing endpoint in the block (release 1.1: -231.5 ps, 4,829
+       endpoints). Every bench run passes at both periods
+   2   ``rec_tready`` drives the output and skid registers through a planned tree of 5  12, 14
+       roots and 48 leaves, and the ``cfg_tready`` flop and gate stay at the pin. On
+       the final database at 1.0 ns: ``rec_tready`` to the skid registers +76.3 ps at
+       SS and +228.9 ps at FF (release 1.1: -216.7 and +60.7 ps), ``cfg_tready``
+       +104.4 and +214.8 ps; sign-off port skew of ``core_clk`` 17.1 ps at SS against
+       62.5 ps, and both configurations' slack checks pass. The tree left the decode
+       gates on the port, which the ECO stage put behind a buffer at the pin
+   3   Every bench run passes at both periods with walk 1.0000 and parser 1.0000 on     12, 14
+       the RTL of commit d410532, and on the final netlist in both sign-offs (19 of 19
+       items, 24 of 24 gate-level)
    4   Trial G met the rule with release 1.1's latencies (+32.1 ps), not with ideal     12, 13, 14
-       clocks (+22.5 ps). On its grown die the tree gave +19.8 ps, global route
-       +10.3 ps and the final database +14.4 ps at SS in the flow. In the outline
-       the placement met the rule the same way (+17.0 ps ideal, +30.1 ps with the
-       latencies); the tree gave +22.3 ps, global route +11.5 ps and the routed,
-       extracted database +41.5 ps at SS in the flow. No sign-off figure yet
-   5   Not measured: run 13's sign-off runs were stopped on the grown die, and          13
-       release 1.2 has no layout at the outline yet
+       clocks (+22.5 ps). In the outline the placement met it the same way (+17.0 ps
+       ideal, +30.1 ps with the latencies); the tree gave +22.3 ps, global route +11.5
+       ps, and the sign-off of the final database +41.5 ps at SS at 1.0 ns: the
+       finding's -85 to -100 ps did not occur
+   5   Run 14's sign-off of both configurations: 69.89 mW and 2.12% / 2.10% at 800      14
+       MHz, 86.39 mW and 2.51% / 2.49% at 1.0 GHz (VDD / VSS), given as each grade's
+       requirement in the integration notes (section 2)
    ==  ===============================================================================  ==========

@@ -21,10 +21,10 @@ layout with the 1.0 GHz grade's configuration, so its WNS and TNS are at
 1.0 ns. Run 12 changed the RTL for 1.0 ns (commits 6eb591e to d410532), and
 its WNS is trial G's placed figure at 1.0 ns with ideal clocks. Runs 12 and
 13 were placed on dies that had grown with the netlist, not in the outline,
-and run 13's figures are the flow's own, not sign-off's. Run 14's are the
-ECO stage's on the extracted routed database, and its area is the placed
-one. From run 12
-on the flow builds at 1.0 ns, and WNS and TNS are those of the 1.0 GHz
+and run 13's figures are the flow's own, not sign-off's. Run 14, the
+build of release 1.2, takes its figures from the 1.0 GHz configuration's
+sign-off, and its area is the sign-off's cell area with the macros. From run
+12 on the flow builds at 1.0 ns, and WNS and TNS are those of the 1.0 GHz
 grade.
 
 .. table:: Runs
@@ -45,5 +45,5 @@ grade.
    11   Run 10's layout at 1.0 ns       sign-off   -0.232  -421.7  +0.008  n/a       n/a    17,217
    12   RTL at 1.0 ns, placement gate   placement  +0.022  0.0     n/a     n/a       n/a    17,805
    13   Layout on a grown die           GDS        +0.014  0.0     +0.010  0         0      18,419
-   14   Layout in the outline           route      +0.042  0.0     +0.009  0         0      17,803
+   14   Release 1.2 in the outline      sign-off   +0.042  0.0     +0.008  0         0/0    18,271
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========
