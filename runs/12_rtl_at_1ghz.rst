@@ -171,3 +171,51 @@ run here, because the testbench and the cases are locked.
   of the header decoded at column write (commit ``e860667``). The 800 MHz
   runs catch it and the 1.0 GHz runs do not. Why the 1.0 GHz cases leave
   that bit without effect was not traced, and it stays a listed survivor.
+
+5 Against Release 1.1
+=====================
+
+Run 12 placed the design and built no tree, so its after-figures are trial
+G's placed ones at 1.0 ns with ideal clocks, on its grown die; release
+1.1's are its final database timed at 1.0 ns (run 11). Items that a
+placement cannot give are marked as not measured; run 14 gives them for
+the layout in the outline.
+
+.. table:: Worst setup slack at SS and 1.0 ns (ps)
+
+   ==========================  ====================  ====================
+   Unit                        Release 1.1, final    Trial G, placed,
+                               (run 11)              ideal clocks
+   ==========================  ====================  ====================
+   Walk engines, worst         -231.5 (engine 2, T)  +22.5 (engine 0, N)
+   Hart queues, worst          -156.3                +146.0
+   Return stacks, worst        -171.5                +59.6
+   Configuration               -221.9                +50.7
+   Formatter                   -216.7                +82.1
+   Parser                      -229.0                +115.5
+   Lanes, worst                -80.0                 +32.1
+   Deskew                      -47.7                 +212.9
+   Code-map banks, worst       -39.5                 +141.1
+   Clock-gate enables, worst   +117.6                +319.9
+   ==========================  ====================  ====================
+
+.. table:: Other figures against release 1.1
+
+   ==============================  ========================  ===========================
+   Figure                          Release 1.1               Trial G
+   ==============================  ========================  ===========================
+   ``rec_tready`` to skid, SS/FF   -216.7 / +60.7 ps         +89.6 / +244.2 ps (placed)
+   ``cfg_tready``, SS/FF           +78.9 / +187.3 ps         +110.3 / +218.0 ps (placed)
+   ``cfg_*`` inputs, SS/FF         +81.3 / +211.9 ps         +196.1 / +265.9 ps (placed)
+   Record outputs, SS/FF           +209.9 / +309.0 ps        +218.1 / +317.5 ps (placed)
+   Insertion and skew per domain   317.9 / 54.9 ps (SS)      not measured (no tree)
+   Hold buffers                    3,466 tree, 174 route     not measured (no tree)
+   Power split                     19.68 mW (800 MHz)        not measured
+   IR drop                         2.12% / 2.10%             not measured
+   Cells after synthesis           86,763                    95,033
+   Cells and macros, area          17,217 um2 (final)        17,805 um2 (placed)
+   ==============================  ========================  ===========================
+
+Placed slack with ideal clocks is not final slack: release 1.1's own
+placement read -162.9 ps at 1.0 ns (section 2), and its final database
+-231.5 ps.

@@ -158,3 +158,30 @@ the placer's density target of 0.62 needs. Run on this run's final database
 it failed with two findings (die 207.252 um, not 200.448 um; die 165.780 um,
 not 160.380 um). The placement gate is judged again at the outline in run
 14.
+
+4 Against Release 1.1
+=====================
+
+Run 13's figures are the flow's own on a die larger than the outline, and
+its sign-off runs were stopped, so none of them compares with release 1.1's
+sign-off figures one for one. What it measured is given below beside
+release 1.1's; the rest was not measured.
+
+.. table:: Run 13 against release 1.1
+
+   ==============================  ============================  ==============================
+   Figure                          Release 1.1 (runs 10, 11)     Run 13 (flow, grown die)
+   ==============================  ============================  ==============================
+   Setup at SS, 1.0 ns             -231.5 ps (sign-off)          +14.4 ps (final report)
+   Hold at FF                      +8.2 ps (sign-off)            +9.8 ps (ECO stage)
+   Worst path per unit and stage   run 11, section 4             not measured per unit
+   Port slacks at SS and FF        -216.7 ps ``rec_tready``      not measured
+                                   (SS, 1.0 ns)
+   ``core_clk`` insertion / skew   317.9 / 54.9 ps (SS, final)   322.9 / 71.4 ps (SS, tree
+                                                                 database, placement estimate)
+   Hold buffers, tree / route      3,466 / 174                   3,558 / 142
+   Power split                     19.68 mW (800 MHz)            not measured
+   IR drop                         2.12% / 2.10%                 not measured
+   Cells after synthesis           86,763                        95,033
+   Die                             200.448 x 160.380 um          207.252 x 165.780 um
+   ==============================  ============================  ==============================

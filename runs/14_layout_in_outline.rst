@@ -501,3 +501,28 @@ release commit:
   flow/power_split.tcl on each sign-off's instance table. ``make
   power-split`` reads the 800 MHz one; the 1.0 GHz table was sorted by the
   same script with ``TDEC_POWER_TABLE`` pointed at the 1.0 GHz sign-off's.
+
+The release sequence then ran as follows:
+
+1. Flow commit ``6c8a4df``: ``make final`` (ECO from extraction and the
+   final stage) and the second sign-off pair with ``--record`` (section 7).
+2. Release commit ``282a13b``: runs/signoff.csv of both configurations,
+   signoff/pending empty, the reports, pin order, picture and the excerpts
+   above, with this record and the documents.
+3. A clean clone of ``282a13b`` with its build folder linked to the same
+   cache. The flow's stage hashes hold the scripts' absolute paths, and a
+   first clone at another path found every stage but the floorplan changed,
+   so the working checkout was moved aside and the clone made at its path;
+   there every stage's hash matched and nothing was rebuilt.
+4. ``make signoff SIGNOFF_ARGS="--release -j 8" TDEC_RUN=14`` on CPUs 0 to
+   7 and ``make signoff-1g SIGNOFF_ARGS="--release -j 7"`` on CPUs 8 to 14,
+   side by side: **SIGNOFF PASS** for both, 29 checks passed each, with lock
+   judged against the locked files and record against runs/signoff.csv
+   (every recorded figure within its 2%), and frozen, antenna, rebuilt,
+   levels and faults with nothing to judge. Each took about 34 minutes.
+
+The ``make signoff`` of the clean clone ran the reports, the four-state
+run, the scan shift and the formal proofs again, and all passed. Its
+doc/reports.rst differs from the release commit's only in its source
+section, which names ``282a13b`` without uncommitted changes, and it is the
+one committed after the release commit.

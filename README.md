@@ -28,8 +28,7 @@ Release 1.2 is signed off in both grades: the 800 MHz configuration
 (signoff/tweed_tdec_1g.toml) reached **SIGNOFF PASS** on the same final
 database. Its build, run 14, is release 1.1's outline, pin order, bump plan
 and power grid with the RTL changed for 1.0 ns (runs 12 to 14). The release
-commit is the commit that records run 14's figures of both configurations in
-runs/signoff.csv, and its flow commit is 6c8a4df: the flow up to the
+commit is 282a13b, and its flow commit is 6c8a4df: the flow up to the
 routed database is unchanged from commit 1f65964, and 6c8a4df adds the ECO
 stage's port buffer. The sequence was:
 
@@ -42,14 +41,17 @@ stage's port buffer. The sequence was:
    clock, Gray-bus and Vt reports, the four-state run, the scan shift through
    the twelve chains of the final netlist and the formal proofs passed in the
    same `make signoff`.
-2. The release commit holds runs/signoff.csv, doc/reports.rst,
+2. The release commit 282a13b holds runs/signoff.csv, doc/reports.rst,
    the pin order (regenerated, unchanged), the layout picture, and excerpts of
    the views of both grades (`make views`, read back in full) and of `make
    grade-timing`, all from that database.
 3. A clean clone of the release commit, with its build folder linked to the
    same cache, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and `make
-   signoff-1g SIGNOFF_ARGS="--release -j 7"`. At the release commit these
-   runs have not been made; the commits after it give their result.
+   signoff-1g SIGNOFF_ARGS="--release -j 7"` side by side. Both ended in
+   **SIGNOFF PASS** with 29 checks passed: lock judged the locked files,
+   record judged every figure against runs/signoff.csv, and frozen, antenna,
+   rebuilt, levels and faults had nothing to judge. The reports, four-state,
+   scan shift and formal runs of `make signoff` passed again.
 
 "Release commit" means that commit throughout. signoff/pending and
 tb/pending are empty.
@@ -81,7 +83,7 @@ files generated from that build.
 | --- | --- | --- | --- | --- |
 | 1.0 | c3e4fc9 | run 09 | make final at 8b2edf8, ECO and final stages at a800178 | First signed-off release, 800 MHz |
 | 1.1 | eff2191 | run 10 | eff2191 (make final at ea0b359, ECO and final stages at a76eff5 and eff2191) | Entry clock gates, 19.68 mW standard-cell power |
-| 1.2 | the commit recording run 14 in runs/signoff.csv | run 14 | 6c8a4df (flow to the routed database as at 1f65964) | RTL for 1.0 ns, 1.0 GHz grade signed off beside the 800 MHz grade on one layout |
+| 1.2 | 282a13b | run 14 | 6c8a4df (flow to the routed database as at 1f65964) | RTL for 1.0 ns, 1.0 GHz grade signed off beside the 800 MHz grade on one layout |
 
 Releases 1.0 and 1.1 were built and signed off before the term release
 commit was fixed: each release commit there is the commit that the build
@@ -92,8 +94,8 @@ with an empty build folder, and run `make signoff SIGNOFF_ARGS=--release`
 (and, for release 1.2, `make signoff-1g SIGNOFF_ARGS=--release`). Release
 1.1 builds from eff2191 and from every later commit up to df75164. The
 commits from 6eb591e on, the first RTL change of release 1.2, build release
-1.2's design only, and release 1.2 builds from its release commit and the later commits that
-change only documents. A rebuild of release 1.2 from an empty
+1.2's design only, and release 1.2 builds from 282a13b and the later
+commits that change only documents. A rebuild of release 1.2 from an empty
 build folder was not run: its build reused the stages of run 14 that the
 flow's input hashes found unchanged.
 
@@ -220,6 +222,11 @@ Open, and left as they are:
   (section 10.4.3: 850 ps less the gate's 145.8 ps lead), while its check
   keeps +53.9 ps at 1.0 ns (run 14, section 8.1). Whether the RTL of run 12
   lengthened it was not traced.
+* The flow's stage hashes (build/flow/*.inputs) hold the absolute paths of
+  the scripts, so a checkout at another path redoes every stage even on the
+  same cache. The clean clone for release 1.2's `--release` runs was
+  therefore made at the path of the working checkout, which was moved aside
+  meanwhile (run 14, section 10).
 * The placement stage's `rec_tready` tree leaves the ready's three decode
   gates on the port, and the ECO stage puts them behind a buffer at the pin
   (run 14, section 6). Moving that buffer into the tree builder would
