@@ -53,8 +53,8 @@ stage's port buffer. The sequence was:
    rebuilt, levels and faults had nothing to judge. The reports, four-state,
    scan shift and formal runs of `make signoff` passed again.
 
-"Release commit" means that commit throughout. signoff/pending and
-tb/pending are empty.
+"Release commit" means that commit throughout. signoff/pending is empty,
+and the locked tb/ has no pending list.
 
 The first sign-off pair on run 14's database failed one item in both
 configurations, the electrical check's `port_buffers`: the placement
@@ -288,13 +288,13 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
-* CI took 26.3 minutes on an idle machine at 334c74d, against its aim of
-  20, and release 1.0's 24.3 there. Since then its flow lane also builds the
-  `rec_tready` tree and places a larger netlist in a denser core; the run of
-  1f65964 took 38.9 minutes on 7 CPUs and was not timed on an idle machine.
-  Stopping its flow at global placement, all that the requirements ask of
-  it, would save about 6.8 minutes and the tree's 4, but the placement
-  checks would then read an unlegalized database; this was not tried.
+* CI takes 34.1 minutes on an idle machine at a236aac, against its aim of
+  20 and release 1.1's 26.3 (334c74d). The increase is its flow lane, which
+  now also builds the `rec_tready` tree and places a larger netlist in a
+  denser core (31.0 minutes through placement). Stopping its flow at global
+  placement, all that the requirements ask of it, would save about 6.8
+  minutes and the tree's 4, but the placement checks would then read an
+  unlegalized database; this was not tried.
 
 ## Tools
 
@@ -324,7 +324,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the clock-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 1f65964 passed (15 passed, 0 failed) in 38.9 minutes with all its steps on 7 CPUs while a layout run held the other 8; the flow lane took 34.9 minutes of it. It was not timed on an otherwise idle machine. A clean-clone run of 334c74d took 26.3 minutes on an otherwise idle machine, and release 1.0 (c3e4fc9) 24.3 minutes on the same day. The flow lane, CI's critical path, now also builds the `rec_tready` tree (about 4 minutes on 8 threads) and places 95,033 cells instead of 86,763 in a core at 57.4% instead of 54%, so CI is expected to run several minutes over 26.3 minutes on an idle machine, against the aim of 20. |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the clock-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of a236aac (release 1.2's documents) passed (15 passed, 0 failed) in 34.1 minutes on an otherwise idle machine, with an empty HOME; the flow through placement took 31.0 minutes of it. A clean-clone run of 334c74d (release 1.1's RTL) took 26.3 minutes on an idle machine, and release 1.0 (c3e4fc9) 24.3 minutes on the same day. The 7.8 minutes more come from the flow lane, CI's critical path, which now also builds the `rec_tready` tree (about 4 minutes on 8 threads) and places 95,033 cells instead of 86,763 in a core at 57.4% instead of 54%; the aim is 20 minutes. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the trunk buffer and the start of each core_clk subtree, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
