@@ -47,7 +47,7 @@ single-port banks in every cycle and add no block a cycle.
    ``tdec_config``        1            Commands, registers, code-map writes, responses
    ``tdec_sync``          many         Synchronizer of a Gray bus, a toggle or a level
    ``tdec_reset_sync``    5            Reset synchronizer, bypassed in test mode
-   ``tdec_clock_gate``    2 x ENGINES  Wrapper of the ASAP7 integrated clock gate
+   ``tdec_clock_gate``    26           Wrapper of the ASAP7 integrated clock gate
    =====================  ===========  ======================================================
 
 2 Lane Buffers
@@ -92,6 +92,15 @@ the packet behind each one, which is looked up in the same column at once or,
 for a packet that continues, in the next column when that column is written.
 The choice of the cycle's packet boundaries then reads only registers, and the
 parse position is held one-hot.
+
+Each slot has two clock gates on ``core_clk``. The slot gate clocks the
+slot's data, start, zero and header registers and opens in the cycle that
+writes the slot. The second-header gate clocks the slot's second headers and
+opens when the slot or the slot after it is written, since a packet that
+continues takes its second header from the next column. Every slot register
+keeps its write enable in its data logic. On the workload a column arrives
+in 48% of the cycles at 800 MHz and 40% at 1.0 GHz, so a slot gate is open in
+about a quarter of those and a second-header gate in about half.
 
 The parser clears its window whenever alignment is lost and restarts at the
 first column after the next marker column.
@@ -239,20 +248,27 @@ stage N as taken. Otherwise it is treated as a lost arbitration: the hart keeps
 its state and the lookup repeats in its next slot. An engine
 therefore never stalls its pipeline, and no record is lost or repeated.
 
+The queue is a ring of four entries with a write and a read pointer. Stage N
+loads the entry at the write pointer in every cycle in which it holds a
+lookup, and the pointer moves only when the group has records. Each entry has
+a clock gate of its own on ``core_clk`` that opens with that load, so an
+entry is clocked in about a quarter of the cycles in which its engine walks.
+
 5.7 Clock gates
 ---------------
 
-Each engine has two clock gates, both driven from ``core_clk`` and
-listed below.
+Each engine has six clock gates, all driven from ``core_clk`` and listed
+below. The parser's eight gates are given in section 3.
 
 .. table:: Clock gates of engine N
 
-   ==============================  ==============================================  =============
-   Gate                            Registers                                       Test enable
-   ==============================  ==============================================  =============
-   ``g_engine[N].u_clock_gate``    Every engine register except the queue entries  ``test_mode``
-   ``g_engine[N].u_entry_gate``    The 16 packet entries of the hart queues        ``test_mode``
-   ==============================  ==============================================  =============
+   =================================  ==================================================  =============
+   Gate                               Registers                                           Test enable
+   =================================  ==================================================  =============
+   ``g_engine[N].u_clock_gate``       Every engine register except the entries below      ``test_mode``
+   ``g_engine[N].u_entry_gate``       The 16 packet entries of the hart queues            ``test_mode``
+   ``g_engine[N].g_record[E].u_...``  Entry E of the record queue (four gates)            ``test_mode``
+   =================================  ==================================================  =============
 
 The engine gate is enabled while the core reset is asserted, while any of its
 harts has a packet, a mark or a lookup in flight, while its record queue is not
@@ -268,11 +284,18 @@ gate is open in every such cycle, so the two gates never disagree about a
 write. Each entry keeps its write enable in its data logic and holds its value
 on a clock edge without a write. The entries have no reset.
 
-In test mode both gates are forced on. The entries then see every clock edge
+A record entry's gate opens in the cycles in which stage N loads that entry
+(section 5.6). The engine gate is open in each of them, because a lookup in
+stage N keeps the engine busy.
+
+In test mode every gate is forced on. The entries then see every clock edge
 and still change only on their write enables, so no register's function
-depends on the entry gate while ``test_mode`` is 1 and ``scan_en`` is 0. The
-entry gate was added in release 1.1 to cut the entries' clock power, which
-was the largest item of the standard cells' power on the workload.
+depends on an entry, record or slot gate while ``test_mode`` is 1 and
+``scan_en`` is 0. The entry gate was added in release 1.1 to cut the entries'
+clock power, which was then the largest item of the standard cells' power on
+the workload. The record and slot gates were added in release 1.2, whose
+parser slots and record rings took 1.9 mW of register power at 800 MHz
+clocked in every cycle.
 
 6 Formatter
 ===========
@@ -447,12 +470,12 @@ and no level to any path.
    =====  ==================================================================  ==================
    0      ``core_clk`` pin                                                    North edge, middle
    1      Trunk buffer (BUFx24, SLVT)                                         Die centre
-   2      Three engine gates, three entry gates (ICGx5, SLVT), register root  Centre of its sinks
+   2      26 gates (ICGx5, SLVT) and the register root                        Centre of its sinks
    3      Subtree of BUFx12 SLVT built by the tree builder, 3 or 4 levels     Leaf clusters
    4      Registers and SRAM clock pins                                       
    =====  ==================================================================  ==================
 
-The trunk buffer drives the six gates and one root buffer for the ungated
+The trunk buffer drives the gates and one root buffer for the ungated
 registers. Each gate is moved to the centre of the registers it drives, so
 that each ``core_clk`` subtree starts where its sinks are, and each subtree
 is then built by the tree builder with its own leaf clusters. The flow finds

@@ -7,6 +7,7 @@ module tdec_parser
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_mode,
   input  logic          aligned,
   input  logic          column_valid,
   input  logic [127:0]  column_data,
@@ -150,16 +151,44 @@ module tdec_parser
   end
 
   logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] second_write;
+  logic [SLOTS-1:0] slot_clk;
+  logic [SLOTS-1:0] second_clk;
 
   assign slot_write = tail_select & {SLOTS{column_valid}};
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  // Slot clocks
+  // A slot is clocked only when it is written, and its second headers also
+  // when the next slot is. The writes stay in the data logic too, so a slot
+  // holds while test_mode forces its gates open.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign second_write[slot] = slot_write[slot] || slot_write[(slot + 1) % SLOTS];
+
+    tdec_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    tdec_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_write[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (second_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
       if (slot_write[slot]) begin
         slot_data[slot]   <= column_data;
         slot_start[slot]  <= column_start;
         slot_zero[slot]   <= column_unit[0] == '0;
         slot_header[slot] <= column_header;
+      end
+    end
+
+    always_ff @(posedge second_clk[slot]) begin
+      if (slot_write[slot]) begin
         slot_second[slot] <= same_second;
       end
       for (int offset = 0; offset < 8; offset++) begin

@@ -13,6 +13,7 @@ package tdec_pkg;
   localparam int HARTS         = ENGINES * HARTS_PER_ENG;
   localparam int LANES         = 4;
   localparam int QUEUE_DEPTH   = 4;
+  localparam int RECORD_DEPTH  = 4;
   localparam int SOURCES       = ENGINES + 1;
 
   // ---------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module tdec_walk_engine
 ) (
   input  logic                     clk,
   input  logic                     entry_clk,
+  input  logic [RECORD_DEPTH-1:0]  record_clk,
   input  logic                     reset,
 
   input  packet_t [1:0]            packet,
@@ -16,6 +17,7 @@ module tdec_walk_engine
   input  logic                     loss,
   output logic [1:0]               drops,
   output logic                     entry_write,
+  output logic [RECORD_DEPTH-1:0]  record_load,
 
   output logic                     req_valid,
   output logic [9:0]               req_index,
@@ -33,8 +35,7 @@ module tdec_walk_engine
   output logic                     busy
 );
 
-  localparam int RECORD_DEPTH = 4;
-  localparam int RUN_LIMIT    = 511;
+  localparam int RUN_LIMIT = 511;
 
   typedef enum logic [1:0] {
     KIND_MARK,
@@ -713,10 +714,16 @@ module tdec_walk_engine
   end
 
   // Stage T lets a lookup on only with a free group, so the write slot is free
-  // whenever stage N holds one, and its group may be written unconditionally
-  always_ff @(posedge clk) begin
-    if (n_valid) begin
-      record[record_write] <= group_new;
+  // whenever stage N holds one, and its group may be written unconditionally.
+  // Each entry runs on a gate of its own that opens with its load, and keeps
+  // the load in its data logic, so it holds while test_mode forces the gate.
+  for (genvar entry = 0; entry < RECORD_DEPTH; entry++) begin : g_record
+    assign record_load[entry] = n_valid && record_write == 2'(entry);
+
+    always_ff @(posedge record_clk[entry]) begin
+      if (record_load[entry]) begin
+        record[entry] <= group_new;
+      end
     end
   end
 

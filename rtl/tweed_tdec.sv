@@ -158,6 +158,7 @@ module tweed_tdec
   tdec_parser u_parser (
     .clk           (core_clk),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .aligned       (aligned),
     .column_valid  (column_valid),
     .column_data   (column_data),
@@ -177,6 +178,8 @@ module tweed_tdec
   logic [ENGINES-1:0]       engine_clk;
   logic [ENGINES-1:0]       entry_clk;
   logic [ENGINES-1:0]       entry_write;
+  logic [ENGINES-1:0][RECORD_DEPTH-1:0] record_clk;
+  logic [ENGINES-1:0][RECORD_DEPTH-1:0] record_load;
   logic [ENGINES-1:0]       engine_busy;
   logic [ENGINES-1:0]       engine_wake;
   logic [ENGINES-1:0]       engine_access;
@@ -215,9 +218,20 @@ module tweed_tdec
       .gated_clk   (entry_clk[engine])
     );
 
+    // Record queue entries, one gate each, beside the engine's gate as well
+    for (genvar entry = 0; entry < RECORD_DEPTH; entry++) begin : g_record
+      tdec_clock_gate u_record_gate (
+        .clk         (core_clk),
+        .enable      (record_load[engine][entry]),
+        .test_enable (test_mode),
+        .gated_clk   (record_clk[engine][entry])
+      );
+    end
+
     tdec_walk_engine #(.INDEX(engine)) u_engine (
       .clk          (engine_clk[engine]),
       .entry_clk    (entry_clk[engine]),
+      .record_clk   (record_clk[engine]),
       .reset        (core_reset),
       .packet       (packet),
       .packet_hart  ({packet_hart[1][engine*HARTS_PER_ENG +: HARTS_PER_ENG],
@@ -225,6 +239,7 @@ module tweed_tdec
       .loss         (loss),
       .drops        (drops[engine]),
       .entry_write  (entry_write[engine]),
+      .record_load  (record_load[engine]),
       .req_valid    (req_valid[engine]),
       .req_index    (req_index[engine]),
       .req_age      (req_age[engine]),
