@@ -28,13 +28,18 @@ set block [ord::get_db_block]
 set duty [dict create]
 set counts [open $::env(TDEC_ACTIVITY)]
 while {[gets $counts line] >= 0} {
-  if {![regexp {^ACTIVITY engine (\d+) cycles (\d+) engine_gate (\d+) entry_gate (\d+)} $line -> engine cycles engine_on entry_on]} {
+  if {![regexp {^ACTIVITY gate (\S+) cycles ([1-9]\d*) open (\d+)$} $line -> gate cycles open]} {
     error "unparsed activity line: $line"
   }
-  dict set duty "g_engine\[$engine\].u_clock_gate" [expr {double($engine_on) / $cycles}]
-  dict set duty "g_engine\[$engine\].u_entry_gate" [expr {double($entry_on) / $cycles}]
+  if {[dict exists $duty $gate] || $open > $cycles} {
+    error "bad enable count for clock gate $gate: $line"
+  }
+  dict set duty $gate [expr {double($open) / $cycles}]
 }
 close $counts
+if {![dict size $duty]} {
+  error "no enable counts in $::env(TDEC_ACTIVITY)"
+}
 
 # Cells under a gate, through the tree's repeaters and the balance buffers
 proc subtree_cells {pin} {
@@ -59,21 +64,34 @@ set_power_activity -input -activity 0.0 -duty 0.5
 
 set scale [dict create]
 set gate_scale [dict create]
+set counted [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   regsub {[./]u_icg$} [string map {\\ {}} [get_full_name $cell]] {} gate
   if {![dict exists $duty $gate]} {
     error "no enable count for clock gate $gate"
   }
   set share [dict get $duty $gate]
+  dict set counted $gate 1
   dict set gate_scale [get_full_name $cell] $share
   set cells [subtree_cells [get_pins -of_objects $cell -filter "direction == output"]]
   foreach name $cells {
     dict set scale $name $share
   }
-  puts [format "ESTIMATE gate %-28s open %5.1f%% of cycles, %5d cells" $gate [expr {100.0 * $share}] [llength $cells]]
+  puts [format "ESTIMATE gate %-38s open %5.1f%% of cycles, %5d cells" $gate [expr {100.0 * $share}] [llength $cells]]
 }
 if {![dict size $gate_scale]} {
   error "no clock gates found"
+}
+
+# A database older than the RTL lacks its newer gates, whose counts go unused
+set unused {}
+foreach gate [lsort [dict keys $duty]] {
+  if {![dict exists $counted $gate]} {
+    lappend unused $gate
+  }
+}
+if {[llength $unused]} {
+  puts "ESTIMATE [llength $unused] enable counts without a gate in the database: [join $unused]"
 }
 
 # ------------------------------------------------------------------------------
