@@ -203,3 +203,34 @@ signed off as release 1.2.
        MHz, 86.39 mW and 2.51% / 2.49% at 1.0 GHz (VDD / VSS), given as each grade's
        requirement in the integration notes (section 2)
    ==  ===============================================================================  ==========
+
+1.5 Review of the record and slot gates
+---------------------------------------
+
+Release 1.2's first build missed its standard-cell power targets, and the plan
+added a clock gate to each parser slot, to each slot's second headers and to
+each record-queue entry, beside the engine gates on the trunk. The plan was
+reviewed by reading and arithmetic against the requirements, the
+specification, the RTL change and the tree scripts, with run 14's figures.
+Its three findings are given below. The review also corrected the
+specification's text on when a record entry is loaded, on how often the
+record rings were clocked, on the gates' names and on the new subtrees' depth.
+
+.. table:: Review of the record and slot gates
+
+   ==  ==========================================  ========  ===============================================  ================================================
+   \#  Failing case                                Severity  Fix                                              Test or run
+   ==  ==========================================  ========  ===============================================  ================================================
+   1   Twenty more gates on the trunk net add      serious   Each unit's small gates hang on one group        Clock report on the tree database at most 341 ps
+       about 11 fF of delay-buffer input and                 buffer at their centre, balanced as one subtree  at SS; the final clock report at SS and FF
+       their wire to the trunk buffer, whose 4.6             (specification, section 9.1), so the trunk       within 350 ps and 80 ps
+       ps of room under the 350 ps cap in run 14             takes four loads instead of twenty
+       is about 20 fF
+   2   No estimate before the change, and the      minor     Gate activity counted for every gate, and the    ``make power-estimate`` on the gated tree;
+       small subtrees' delay buffers take part of            estimate taken on the tree database before       ``power_mw`` of both configurations
+       the saving (1.9 to 2.3 mW expected at 800             routing
+       MHz, 1.28 mW needed)
+   3   A gate enable widened to 1 changes no       minor     ``make activity`` compares every gate's enable   ``make activity``, and a copy with a
+       output, so no bench run and perhaps no                with its specified condition in every cycle      second-header enable held at 1, which must fail
+       mutant would see it                                                                                    it
+   ==  ==========================================  ========  ===============================================  ================================================

@@ -93,11 +93,12 @@ for a packet that continues, in the next column when that column is written.
 The choice of the cycle's packet boundaries then reads only registers, and the
 parse position is held one-hot.
 
-Each slot has two clock gates on ``core_clk``. The slot gate clocks the
-slot's data, start, zero and header registers and opens in the cycle that
-writes the slot. The second-header gate clocks the slot's second headers and
-opens when the slot or the slot after it is written, since a packet that
-continues takes its second header from the next column. Every slot register
+Each slot S has two clock gates on ``core_clk``. The slot gate
+(``u_parser.g_slot[S].u_slot_gate``) clocks the slot's data, start, zero and
+header registers and opens in the cycle that writes the slot. The
+second-header gate (``u_parser.g_slot[S].u_second_gate``) clocks the slot's
+second headers and opens when the slot or the slot after it is written, since
+a packet that continues takes its second header from the next column. Every slot register
 keeps its write enable in its data logic. On the workload a column arrives
 in 48% of the cycles at 800 MHz and 40% at 1.0 GHz, so a slot gate is open in
 about a quarter of those and a second-header gate in about half.
@@ -249,8 +250,9 @@ its state and the lookup repeats in its next slot. An engine
 therefore never stalls its pipeline, and no record is lost or repeated.
 
 The queue is a ring of four entries with a write and a read pointer. Stage N
-loads the entry at the write pointer in every cycle in which it holds a
-lookup, and the pointer moves only when the group has records. Each entry has
+loads the entry at the write pointer in every cycle in which it is valid,
+whether it holds a lookup, a sync packet or a mark, and the pointer moves only
+when the group has records. Each entry has
 a clock gate of its own on ``core_clk`` that opens with that load, so an
 entry is clocked in about a quarter of the cycles in which its engine walks.
 
@@ -267,7 +269,7 @@ below. The parser's eight gates are given in section 3.
    =================================  ==================================================  =============
    ``g_engine[N].u_clock_gate``       Every engine register except the entries below      ``test_mode``
    ``g_engine[N].u_entry_gate``       The 16 packet entries of the hart queues            ``test_mode``
-   ``g_engine[N].g_record[E].u_...``  Entry E of the record queue (four gates)            ``test_mode``
+   ``g_engine[N].g_record[E].u_...``  Entry E of the record queue (``u_record_gate``)    ``test_mode``
    =================================  ==================================================  =============
 
 The engine gate is enabled while the core reset is asserted, while any of its
@@ -285,17 +287,18 @@ write. Each entry keeps its write enable in its data logic and holds its value
 on a clock edge without a write. The entries have no reset.
 
 A record entry's gate opens in the cycles in which stage N loads that entry
-(section 5.6). The engine gate is open in each of them, because a lookup in
-stage N keeps the engine busy.
+(section 5.6). The engine gate is open in each of them, because a valid stage
+N keeps the engine busy.
 
 In test mode every gate is forced on. The entries then see every clock edge
 and still change only on their write enables, so no register's function
 depends on an entry, record or slot gate while ``test_mode`` is 1 and
 ``scan_en`` is 0. The entry gate was added in release 1.1 to cut the entries'
 clock power, which was then the largest item of the standard cells' power on
-the workload. The record and slot gates were added in release 1.2, whose
-parser slots and record rings took 1.9 mW of register power at 800 MHz
-clocked in every cycle.
+the workload. The record and slot gates were added for the 1.0 GHz grade's
+power targets. Without them the parser slots, clocked in every cycle, and the
+record rings, clocked whenever their engine gate is open (78% of cycles),
+took 1.96 mW of register power at 800 MHz on the workload.
 
 6 Formatter
 ===========
@@ -460,8 +463,9 @@ beside its lane's pins.
 ---------------
 
 The ``core_clk`` tree has the levels listed below. Every sink has one gate or
-root buffer above its subtree, so the entry gates add a branch at the trunk
-and no level to any path.
+root buffer above its subtree. The entry gates add a branch at the trunk and
+no level to any path, while the slot and record gates sit one buffer lower on
+subtrees that are shallower by more than that.
 
 .. table:: Levels of the core_clk tree
 
@@ -470,15 +474,20 @@ and no level to any path.
    =====  ==================================================================  ==================
    0      ``core_clk`` pin                                                    North edge, middle
    1      Trunk buffer (BUFx24, SLVT)                                         Die centre
-   2      26 gates (ICGx5, SLVT) and the register root                        Centre of its sinks
-   3      Subtree of BUFx12 SLVT built by the tree builder, 3 or 4 levels     Leaf clusters
-   4      Registers and SRAM clock pins                                       
+   2      Engine and entry gates (ICGx5, SLVT), register root, group buffers  Centre of its sinks
+   3      Slot and record gates (ICGx5, SLVT) behind their group buffer       Centre of its sinks
+   4      Subtree of BUFx12 SLVT built by the tree builder, 1 to 4 levels     Leaf clusters
+   5      Registers and SRAM clock pins
+   
    =====  ==================================================================  ==================
 
-The trunk buffer drives the gates and one root buffer for the ungated
-registers. Each gate is moved to the centre of the registers it drives, so
-that each ``core_clk`` subtree starts where its sinks are, and each subtree
-is then built by the tree builder with its own leaf clusters. The flow finds
+The trunk buffer drives the engine and entry gates, one root buffer for the
+ungated registers and one group buffer for each unit's small gates (the
+parser's slot gates and each engine's record gates, 64 to 190 registers a
+gate). A group is balanced as one subtree, in front of its buffer. Each gate
+is moved to the centre of the registers it drives, so that each ``core_clk``
+subtree starts where its sinks are, and each subtree is then built by the tree
+builder with its own leaf clusters. The flow finds
 the gates by their cell and names each subtree after its gate's instance.
 
 The SRAM clock pins are taken off the clock nets before the

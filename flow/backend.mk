@@ -31,6 +31,9 @@ reports: $(BUILD)/reports.done
 # sign-off with them.
 # Scan hops under one leaf buffer keep 0 to 15 ps of hold before repair, so
 # most hold buffers of the tree step come from this margin.
+# Gates with fewer than TDEC_GROUP_SINKS registers (the slot and record gates,
+# 64 to 200) share one trunk load per unit, while the engine and entry gates
+# (about 1,500 each) stay on the trunk.
 CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_CLOCK_SDC=$(FLOW_SDC) \
                 TDEC_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL \
@@ -38,6 +41,7 @@ CTS_SETTINGS := TDEC_FLOW_DIR=$(BACKEND_FLOW) \
                 TDEC_CLOCK_GATE=ICGx5_ASAP7_75t_SL \
                 TDEC_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
                 TDEC_BALANCE_STEP=23 \
+                TDEC_GROUP_SINKS=500 \
                 TDEC_TAP_STEP=8 \
                 TDEC_TAP_EARLY=25 \
                 TDEC_LEAF_SLEW=50 \

@@ -109,6 +109,42 @@ foreach iterm [$registers_buffer getITerms] {
 }
 puts [format "Clock tree: core_clk_registers_root at %.1f %.1f for %d sinks" $x $y $count]
 
+# ------------------------------------------------------------------------------
+# Gate groups
+# ------------------------------------------------------------------------------
+# The parser's slot gates and each engine's record gates drive subtrees of 64
+# to 200 registers. A unit's small gates hang on one buffer at their centre,
+# so that the trunk takes one load per unit instead of one per gate, and the
+# balance step delays the group as a whole.
+set groups [dict create]
+foreach inst $gates {
+  lassign [load_centre [[$inst findITerm GCLK] getNet]] x y count
+  if {$count >= $::env(TDEC_GROUP_SINKS)} continue
+  dict lappend groups [lindex [split [$inst getName] .] 0] $inst
+}
+dict for {unit members} $groups {
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} $unit _] _]
+  set group_net [odb::dbNet_create $block core_clk_group_$label]
+  $group_net setSigType CLOCK
+  foreach inst $members {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $group_net
+  }
+  lassign [load_centre $group_net] x y count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] core_clk_group_${label}_root]
+  $buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tree_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $group_net
+    }
+  }
+  puts [format "Clock tree: core_clk_group_%s_root at %.1f %.1f for %d gates" $label $x $y $count]
+}
+
 # SRAM pins taken off core_clk belong to the ungated registers
 set relabelled {}
 foreach entry $macro_clock_pins {

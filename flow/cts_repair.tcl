@@ -97,14 +97,27 @@ estimate_parasitics -placement
 # a buffer in front of its gate or root buffer while its latest sink stays at
 # least one buffer delay below the latest sink of the clock, so the early
 # subtrees move up and the insertion delay does not grow. Arrivals are the slow corner's, with the placement estimate.
+# A group of small gates is balanced as one subtree, in front of its buffer.
 set heads [dict create core_clk_registers [$registers_buffer findITerm A]]
+set roots [list core_clk_registers]
+set group_of [dict create]
 foreach inst $gates {
-  dict set heads [[[$inst findITerm GCLK] getNet] getName] [$inst findITerm CLK]
+  set gated [[[$inst findITerm GCLK] getNet] getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend roots $gated
+  if {[string match core_clk_group_* [$clock_net getName]]} {
+    dict set group_of $gated [$clock_net getName]
+    dict set heads [$clock_net getName] [[[$clock_net getFirstOutput] getInst] findITerm A]
+  } else {
+    dict set heads $gated [$inst findITerm CLK]
+  }
 }
-set roots [dict keys $heads]
 set members {}
 foreach pin [all_registers -clock_pins] {
   set subtree [subtree_of [sta::sta_to_db_pin $pin] $roots]
+  if {[dict exists $group_of $subtree]} {
+    set subtree [dict get $group_of $subtree]
+  }
   if {$subtree ne ""} {
     dict lappend members $subtree $pin
   }
