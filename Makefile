@@ -25,7 +25,7 @@ RTL_FILES        := $(wildcard rtl/*.sv)
 SDC_FILES        := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_face.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     := flow/pin_place.tcl flow/post_global_place.tcl flow/macro_face.tcl flow/bank_registers.tcl flow/scan_stitch.tcl \
                     flow/scan_util.tcl flow/supply_connect.tcl flow/ready_tree.tcl flow/clock_tree_util.tcl
 
 .PHONY: synth floorplan place check clean ci cases signoff FORCE

@@ -3,4 +3,5 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] macro_face.tcl]
+source [file join [file dirname [info script]] bank_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -82,6 +82,7 @@ set units {
   synchronizers  {^(g_lane\[\d+\]\.u_lane\.u_\w+_sync|g_rx_reset\[\d+\]\.u_rx_reset_sync|u_core_reset_sync)\.}
   {}             {^g_engine\[\d+\]\.u_clock_gate\.}
   {}             {^g_engine\[\d+\]\.u_entry_gate\.}
+  {}             {^g_engine\[\d+\]\.g_record\[\d+\]\.u_record_gate\.}
   {}             {^g_engine\[\d+\]\.u_engine\.u_hart_queue\.}
   {}             {^g_engine\[\d+\]\.u_engine\.u_return_stack\.}
   {}             {^g_engine\[\d+\]\.u_engine\.}
@@ -115,7 +116,10 @@ set unit_rank {}
 set matched {}
 foreach pin [sta::endpoints] {
   set found [unit_of [get_full_name $pin]]
-  if {![llength $found]} continue
+  if {![llength $found]} {
+    fail "endpoint [get_full_name $pin] belongs to no unit"
+    continue
+  }
   lassign $found unit rank pattern
   dict lappend unit_pins $unit $pin
   dict set unit_rank $unit $rank
