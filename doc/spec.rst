@@ -455,6 +455,11 @@ The floorplan follows the data from west to east.
    East         Formatter in the south, configuration in the north, beside their pins
    ===========  =====================================================================
 
+Each bank's output registers, with their hold multiplexers, are held beside
+the bank's read-data pins during global placement, and the response crossbar
+is placed around them. Left free, the placer may pull them across the bank
+towards the engines that read them.
+
 The core_clk pin is in the middle of the north edge and feeds a trunk to the
 die centre and a balanced tree from there. Each rx_clkN pin is on the west edge
 beside its lane's pins.

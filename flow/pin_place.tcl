@@ -177,3 +177,9 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place in the pin order"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Bank output registers held at their pins for global placement
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] bank_registers.tcl]
+fix_bank_registers
