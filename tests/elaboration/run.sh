@@ -25,7 +25,7 @@ done
 cell_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 cell_liberty=$flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 macro_models=("$root"/models/*.v)
-for file in "$cell_model" "$cell_liberty" "${macro_models[@]}" "$rtl/tdec_pkg.sv"; do
+for file in "$cell_model" "$cell_liberty" "${macro_models[@]}" "$rtl/tdec_pkg.sv" "$root/tests/elaboration/lint.vlt"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
@@ -69,7 +69,8 @@ for engines in 3 4 5; do
 
   verilator_status=0
   verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module tweed_tdec \
-    $rtl_files "${macro_models[@]}" -v "$cell_model" > verilator.log 2>&1 || verilator_status=$?
+    "$root/tests/elaboration/lint.vlt" $rtl_files "${macro_models[@]}" -v "$cell_model" \
+    > verilator.log 2>&1 || verilator_status=$?
 
   yosys_guard=$(grep -Ec "error: .*$guard_message" yosys.log || true)
   verilator_guard=$(grep -Ec "^%(Error|Warning-USERERROR).*: .*$guard_message" verilator.log || true)
