@@ -234,3 +234,23 @@ record rings were clocked, on the gates' names and on the new subtrees' depth.
        output, so no bench run and perhaps no                with its specified condition in every cycle      second-header enable held at 1, which must fail
        mutant would see it                                                                                    it
    ==  ==========================================  ========  ===============================================  ================================================
+
+The results of run 15 against these findings are given below.
+
+.. table:: Results of the review of the record and slot gates
+
+   ==  ===============================================================================  ==========
+   \#  Result                                                                           Run
+   ==  ===============================================================================  ==========
+   1   The trunk takes four group buffers for the twenty gates. On the tree database    15
+       core_clk's latest sink is 331.0 ps at SS with 64.5 ps of skew, and on the final
+       database 324.8 ps and 61.0 ps at SS, 220.8 ps and 51.5 ps at FF (run 14: 345.4,
+       72.8, 237.9 and 62.7 ps)
+   2   make power-estimate on the tree database: 13.349 mW for the clock network        15
+       against run 14's 15.444 mW, a saving of 2.10 mW. The sign-off of both
+       configurations then gave 19.98 mW of standard-cell power at 800 MHz and 25.18
+       mW at 1.0 GHz (run 14: 22.28 and 28.16 mW)
+   3   make activity checks every gate's enable in every cycle of the workload at both  15
+       periods with no mismatch, and failed in 26,780 cycles on a copy with the
+       second-header enable held at 1
+   ==  ===============================================================================  ==========

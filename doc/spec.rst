@@ -733,6 +733,11 @@ therefore has at most 850 ps less the subtree delay, about 700 ps. Release 1.1's
 enables need 540 to 646 ps and pass at 1.0 ns with +117.6 ps or more at SS.
 An enable may not take on new terms that lengthen it past this budget.
 
+The record and slot gates sit a group buffer lower than the engine gates,
+so they lose less of the cycle. Their enables are an AND of two registers
+(a slot write, from the tail pointer and the column valid) or a compare of
+the write pointer with ``n_valid``, well inside the budget.
+
 10.4.4 Starting the layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -114,7 +114,9 @@ proc unit_of {name} {
 set unit_pins {}
 set unit_rank {}
 set matched {}
+# The tree builder's dummy loads end no data path.
 foreach pin [sta::endpoints] {
+  if {[regexp {^clkload\d+/} [get_full_name $pin]]} continue
   set found [unit_of [get_full_name $pin]]
   if {![llength $found]} {
     fail "endpoint [get_full_name $pin] belongs to no unit"

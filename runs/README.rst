@@ -25,7 +25,9 @@ and run 13's figures are the flow's own, not sign-off's. Run 14, the
 build of release 1.2, takes its figures from the 1.0 GHz configuration's
 sign-off, and its area is the sign-off's cell area with the macros. From run
 12 on the flow builds at 1.0 ns, and WNS and TNS are those of the 1.0 GHz
-grade.
+grade. Run 15 changed the RTL at commit e9d4717, adding the record and parser
+slot clock gates for release 1.2's standard-cell power targets, and takes its
+figures from sign-off as run 14 does.
 
 .. table:: Runs
 
@@ -46,4 +48,5 @@ grade.
    12   RTL at 1.0 ns, placement gate   placement  +0.022  0.0     n/a     n/a       n/a    17,805
    13   Layout on a grown die           GDS        +0.014  0.0     +0.010  0         0      18,419
    14   Release 1.2 in the outline      sign-off   +0.042  0.0     +0.008  0         0/0    18,271
+   15   Record and parser slot gates    sign-off   +0.008  0.0     +0.008  0         0/0    18,365
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========
