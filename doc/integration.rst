@@ -8,9 +8,10 @@ configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
 
-Every figure below comes from run 14, the build of release 1.2 (run record
-"Run 14: Layout in the Outline at 1.0 ns"), unless a table says otherwise.
-Release 1.2 has two grades on one final database, 800 MHz and 1.0 GHz, which
+Every figure below comes from run 15, the build of release 1.2.1 (run record
+"Run 15: Clock Gates over the Record Queues and Parser Slots"), unless a table
+says otherwise. Release 1.2.1 has two grades on one final database, 800 MHz
+and 1.0 GHz, which
 differ only in the period of ``core_clk`` in ``func`` mode; where a figure
 depends on the period, both are given. The insertion and skew figures come
 from section 3 of the Tweed-TDEC Trace Decoder: Clock, Gray-Bus and Vt
@@ -51,10 +52,10 @@ track, and the pins of a group are spread evenly over its span at a whole
 number of tracks. The flow refuses a pitch under two routing tracks (0.096 um
 on M4 and M5), because the neighbour's router must reach every pin on its own
 track and keep a free track between two pins for its via and line-end
-spacing. The groups of run 14 are given below, with their order from south to
+spacing. The groups of run 15 are given below, with their order from south to
 north or from west to east. Their pitches are far above that minimum, and the
-pin order, positions included, is identical to that of runs 09 and 10
-(releases 1.0 and 1.1).
+pin order, positions included, is identical to that of runs 09, 10 and 14
+(releases 1.0, 1.1 and 1.2).
 
 .. table:: Pin groups
 
@@ -108,9 +109,9 @@ apart and the rows about 40 um.
    ====  =====  ============================================  ===================
 
 Each bump's pad must be at least 16 um wide and land on one M9 strap of its
-rail. With this plan the static analysis of the run 14 sign-off of the 800
-MHz grade gave a drop of 2.12% (14.8 mV) on VDD and 2.10% (14.7 mV) on VSS,
-and that of the 1.0 GHz grade 2.51% (17.6 mV) and 2.49% (17.4 mV), against
+rail. With this plan the static analysis of the run 15 sign-off of the 800
+MHz grade gave a drop of 2.10% (14.7 mV) on VDD and 2.09% (14.6 mV) on VSS,
+and that of the 1.0 GHz grade 2.49% (17.4 mV) and 2.48% (17.4 mV), against
 the specification's limit of 3% for each rail. All worst points lie at lane
 buffers near the west edge. The figures rest on the following:
 
@@ -118,38 +119,38 @@ buffers near the west edge. The figures rest on the following:
   either side), which stand for the bump as an ideal source at the nominal
   supply.
 * The power is that of the final netlist on the testbench's sustained
-  workload in the ``func`` mode at the typical corner, 69.9 mW at 800 MHz
-  and 86.4 mW at 1.0 GHz in run 14, each the sum of the three parts given
+  workload in the ``func`` mode at the typical corner, 67.6 mW at 800 MHz
+  and 83.4 mW at 1.0 GHz in run 15, each the sum of the three parts given
   below. It rests on typical-only SRAM views and is an estimate.
 * The drop of the bumps, the package and the chip's own grid up to the bumps
   is not included.
 
-.. table:: Power drawn in the IR-drop analysis (run 14)
+.. table:: Power drawn in the IR-drop analysis (run 15)
 
    =========================================================  ========  ========
    Part                                                       800 MHz   1.0 GHz
    =========================================================  ========  ========
-   Standard cells                                             22.3 mW   28.2 mW
+   Standard cells                                             20.0 mW   25.2 mW
    SRAM macros, the kit's Liberty power                       29.1 mW   34.9 mW
    SRAM macros, the specification's estimates (800 MHz: 2.0   18.5 mW   23.3 mW
    mW for each 256x64, 1.5 mW for each 128x64 and 64x64; 1.0
    GHz: 2.5 mW and 1.9 mW)
-   Total                                                      69.9 mW   86.4 mW
+   Total                                                      67.6 mW   83.4 mW
    =========================================================  ========  ========
 
 The sign-off adds the specification's estimates to the kit's Liberty power of
 the SRAMs, so the total holds both. On the specification's estimates alone the
-block draws about 40.8 mW at 800 MHz (22.3 + 18.5 mW) and 51.5 mW at 1.0 GHz
-(28.2 + 23.3 mW), which are the figures for the chip's power budget. The IR
+block draws about 38.5 mW at 800 MHz (20.0 + 18.5 mW) and 48.5 mW at 1.0 GHz
+(25.2 + 23.3 mW), which are the figures for the chip's power budget. The IR
 drops above were computed at the full totals.
 
 The drops of the two levels add, so the chip's IR budget must allow the block
-at least 2.2% of each rail at 800 MHz and 2.6% at 1.0 GHz, and the chip's own
+at least 2.1% of each rail at 800 MHz and 2.5% at 1.0 GHz, and the chip's own
 drop up to the bumps must fit in what the chip's limit leaves.
 
 The 1.0 GHz grade is a drop-in for the 800 MHz grade in its outline, pins and
 bump plan, but not in its power. The chip must plan each grade's power and IR
-share as given below, both from run 14's sign-off of the one final database
+share as given below, both from run 15's sign-off of the one final database
 with each grade's configuration. The 1.0 GHz row replaces the plan's
 estimate of 84 mW, 48 mW and 2.7%, which release 1.1's layout run at 1.0 ns
 (run 11) had also kept within (83.1 mW, 2.52%).
@@ -160,16 +161,17 @@ estimate of 84 mW, 48 mW and 2.7%, which release 1.1's layout run at 1.0 ns
    Grade     Power     Cells and SRAM      IR drop on each   Source
                        estimates           rail
    ========  ========  ==================  ================  ==========================
-   800 MHz   69.9 mW   40.8 mW             2.2%              Run 14, 800 MHz sign-off
-   1.0 GHz   86.4 mW   51.5 mW             2.6%              Run 14, 1.0 GHz sign-off
+   800 MHz   67.6 mW   38.5 mW             2.1%              Run 15, 800 MHz sign-off
+   1.0 GHz   83.4 mW   48.5 mW             2.5%              Run 15, 1.0 GHz sign-off
    ========  ========  ==================  ================  ==========================
 
 The power is that of the workload, as above. The third column is the
 standard cells' power and the specification's SRAM estimates, without the
-kit's Liberty power of the SRAMs. Release 1.1 drew 67.3 mW and 38.2 mW at
-800 MHz; release 1.2's standard cells take 2.6 mW more there, in the
-parser's and the record queues' registers and clock leaves (run 14, section
-8.5).
+kit's Liberty power of the SRAMs. Release 1.2 drew 69.9 mW and 40.8 mW at
+800 MHz and 86.4 mW and 51.5 mW at 1.0 GHz. The record and slot gates of
+release 1.2.1 take 2.3 mW off its standard cells at 800 MHz and 3.0 mW at
+1.0 GHz (run 15, section 9.5), so a chip planned around release 1.2 keeps
+its budgets with release 1.2.1.
 
 3 Clocks
 ========
@@ -179,9 +181,9 @@ is balanced inside the block. Insertion delay is counted from the clock pin
 with the constraints' driving cell (``BUFx4_ASAP7_75t_R``) in front of it and
 5% OCV, late for the latest sink and early for the earliest. The sinks are the
 clock pins of the registers and the SRAMs. The latest sink of each lane
-clock is its SRAM's clock pin, and that of ``core_clk`` is a register (a
-code-map bank's output register at SS, a hart-queue entry at FF). The figures of run 14 are given below. The tree does
-not depend on the grade.
+clock is its SRAM's clock pin, and that of ``core_clk`` is a register (lane
+0's read pointer at SS, a walk-engine register at FF). The figures of run 15
+are given below. The tree does not depend on the grade.
 
 .. table:: Clock insertion at the sinks
 
@@ -189,16 +191,16 @@ not depend on the grade.
    Clock     Corner  Earliest  Latest  Skew  Reference register
                      (ps)      (ps)    (ps)  late / early (ps)
    ========  ======  ========  ======  ====  ==================
-   core_clk  SS      238.3     345.4   72.8  309.1 / 271.7
-   rx_clk0   SS      53.8      73.3    10.1  63.9 / 54.3
-   rx_clk1   SS      54.7      77.0    12.9  65.8 / 56.1
-   rx_clk2   SS      54.2      76.9    13.4  64.7 / 55.2
-   rx_clk3   SS      51.9      72.6    11.9  61.7 / 52.6
-   core_clk  FF      153.8     237.9   62.7  201.6 / 176.3
-   rx_clk0   FF      33.8      45.6    6.6   40.5 / 34.9
-   rx_clk1   FF      34.2      48.4    8.8   41.3 / 35.6
-   rx_clk2   FF      33.7      48.3    9.2   40.3 / 34.8
-   rx_clk3   FF      32.5      45.2    7.6   38.6 / 33.3
+   core_clk  SS      230.3     324.8   61.0  297.3 / 259.0
+   rx_clk0   SS      53.7      73.9    11.1  65.7 / 55.7
+   rx_clk1   SS      53.8      73.9    10.7  64.3 / 54.6
+   rx_clk2   SS      54.8      75.9    11.9  66.2 / 56.2
+   rx_clk3   SS      55.7      78.1    13.0  66.6 / 56.9
+   core_clk  FF      148.5     220.8   51.5  194.0 / 170.8
+   rx_clk0   FF      33.4      45.6    7.1   41.9 / 36.0
+   rx_clk1   FF      33.9      45.9    6.6   40.2 / 34.7
+   rx_clk2   FF      34.0      47.0    7.9   41.5 / 35.9
+   rx_clk3   FF      35.1      49.3    8.8   42.2 / 36.4
    ========  ======  ========  ======  ====  ==================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for every
@@ -206,7 +208,7 @@ clock. The neighbours balance their port registers to the block's reference
 register of each clock, the register whose arrival at that corner lies
 nearest the mean arrival of the clock's registers. The port budgets of
 section 4 count from its arrival. The reference registers of the ``shift``
-mode differ slightly (``core_clk`` 313.2 / 274.0 ps at SS, since the clock
+mode differ slightly (``core_clk`` 308.1 / 271.2 ps at SS, since the clock
 gates are forced on) and are listed in its constraints files. The timing
 models of section 7 hold the tree from the clock pin without the driving
 cell, so the chip adds its own clock driver there.
@@ -244,8 +246,8 @@ as ``core_rst_n`` is asserted, without a clock edge. In ``shift`` mode every
 port has 4.0 ns outside against 10 ns clocks.
 
 The budgets are the same in both grades, so at 1.0 GHz every ``core_clk``
-port has 250 ps less inside the block. Release 1.2 meets every budget at 1.0
-ns: ``rec_tready`` keeps +76.3 ps at SS to the skid registers through its
+port has 250 ps less inside the block. Release 1.2.1 meets every budget at 1.0
+ns: ``rec_tready`` keeps +107.7 ps at SS to the skid registers through its
 planned tree (release 1.1's layout missed it by 216.7 ps; specification,
 section 10.4.2), and each grade has its own views (section 7).
 
@@ -281,33 +283,33 @@ uncertainty and the budget outside.
    Ports                                                Corner  Model  Arrival  Inside  Room     Margin   Room     Margin
                                                                                         800 MHz  800 MHz  1.0 GHz  1.0 GHz
    ===================================================  ======  =====  =======  ======  =======  =======  =======  =======
-   ``laneN_data``, setup (worst lane)                   SS      111.6  55.8     167.4   1040     872.6    1040     872.6
-   ``laneN_header``, setup (worst lane)                 SS      104.1  56.2     160.2   1040     879.8    1040     879.8
-   ``laneN_valid``, setup (worst lane)                  SS      137.9  55.8     193.7   1040     846.3    1040     846.3
-   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  SS      -55.8  268.5    212.7   585      372.3    335      122.3
-   ``rec_tready``, setup                                SS      14.4   268.5    282.9   660      377.1    410      127.1
-   ``cfg_tready``, clock to output                      SS      518.5  268.5    250.0   585      335.0    335      85.0
-   ``rec_*`` outputs, clock to output                   SS      486.0  268.5    217.5   660      442.5    410      192.5
-   ``laneN_data``, setup (worst lane)                   FF      42.4   36.0     78.4    1040     961.6    1040     961.6
-   ``laneN_header``, setup (worst lane)                 FF      38.7   36.3     74.9    1040     965.1    1040     965.1
-   ``laneN_valid``, setup (worst lane)                  FF      55.3   36.0     91.3    1040     948.7    1040     948.7
-   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  FF      -82.2  181.1    99.0    585      486.0    335      236.0
-   ``rec_tready``, setup                                FF      -31.1  181.1    150.0   660      510.0    410      260.0
-   ``cfg_tready``, clock to output                      FF      310.2  181.1    129.0   585      456.0    335      206.0
-   ``rec_*`` outputs, clock to output                   FF      284.2  181.1    103.1   660      556.9    410      306.9
+   ``laneN_data``, setup (worst lane)                   SS      115.1  56.9     172.0   1040     868.0    1040     868.0
+   ``laneN_header``, setup (worst lane)                 SS      103.7  55.1     158.8   1040     881.2    1040     881.2
+   ``laneN_valid``, setup (worst lane)                  SS      142.8  56.9     199.8   1040     840.2    1040     840.2
+   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  SS      -26.4  258.5    232.1   585      352.9    335      102.9
+   ``rec_tready``, setup                                SS      -3.8   258.5    254.7   660      405.3    410      155.3
+   ``cfg_tready``, clock to output                      SS      512.4  258.5    253.9   585      331.1    335      81.1
+   ``rec_*`` outputs, clock to output                   SS      492.2  258.5    233.7   660      426.3    410      176.3
+   ``laneN_data``, setup (worst lane)                   FF      43.3   37.1     80.4    1040     959.6    1040     959.6
+   ``laneN_header``, setup (worst lane)                 FF      38.2   35.4     73.6    1040     966.4    1040     966.4
+   ``laneN_valid``, setup (worst lane)                  FF      56.4   37.1     93.5    1040     946.5    1040     946.5
+   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  FF      -64.9  175.3    110.3   585      474.7    335      224.7
+   ``rec_tready``, setup                                FF      -25.1  175.3    150.2   660      509.8    410      259.8
+   ``cfg_tready``, clock to output                      FF      313.3  175.3    138.1   585      446.9    335      196.9
+   ``rec_*`` outputs, clock to output                   FF      286.6  175.3    111.4   660      548.6    410      298.6
    ===================================================  ======  =====  =======  ======  =======  =======  =======  =======
 
-The table was computed on run 14's models of both grades (``make views``,
+The table was computed on run 15's models of both grades (``make views``,
 printed by flow/views.tcl in each model's log). The ``func`` models of the
 two grades have the same arcs, so the model, arrival and inside figures
 serve both, and only the room differs: it is 250 ps less for every
 ``core_clk`` port at 1.0 GHz. Every group has room left at both corners in
 both grades. The least is at ``cfg_tready``'s clock to output at 1.0 GHz
-and SS, with 85.0 ps to spare in the model; on the final database the same
-output keeps +104.4 ps of setup slack at SS and 1.0 ns in the project's own
+and SS, with 81.1 ps to spare in the model; on the final database the same
+output keeps +101.1 ps of setup slack at SS and 1.0 ns in the project's own
 timing session with the functional constraints (``make grade-timing``).
-``rec_tready`` needs 282.9 ps inside in the model (release 1.1: 565.1 ps)
-and keeps 127.1 ps at 1.0 GHz.
+``rec_tready`` needs 254.7 ps inside in the model (release 1.1: 565.1 ps)
+and keeps 155.3 ps at 1.0 GHz.
 
 The models hold neither the 5% OCV derate nor the constraints' driving cell,
 so their times are shorter than those of the sign-off by a few percent. The
@@ -352,7 +354,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
 bypassed, so each reset port is an ordinary input of its domain. In
 functional use both ports must be held at 0. The chains are restitched by
 clock leaf after the clock tree is built, and the flow lists them in
-``scan_chains.txt`` beside its final results. The chains of run 14 are given
+``scan_chains.txt`` beside its final results. The chains of run 15 are given
 below.
 
 .. table:: Scan chains
@@ -380,8 +382,8 @@ runs one OpenROAD session for the constraints and one for the model of each
 mode and corner, one for the abstract, and then the read-back of section
 7.5, and it fails when any of them fails. The layout views (GDS, abstract,
 netlist, parasitics) are the same in both sets; the constraints and the
-models of ``func`` differ in the period. On run 14's database both sets took
-about 40 minutes, the first half beside a sign-off run.
+models of ``func`` differ in the period. On run 15's database both sets took
+about 26 minutes on three CPUs beside the sign-off of both grades.
 
 .. table:: Hand-off views
 
@@ -463,7 +465,7 @@ The GDS is the final stage's stream of the database. The kit's SRAM views
 have no layout, so ``fakeram_256x64`` (4 instances), ``fakeram7_128x64`` (3)
 and ``fakeregfile_64x64`` (4) are empty cells in it. Chip assembly must
 replace them with the SRAMs' layouts before the chip's DRC and LVS. The view
-is a copy of the final GDS that the sign-off checked. In run 14 that check
+is a copy of the final GDS that the sign-off checked. In run 15 that check
 found no cell, wire, via or pin of the database missing from the GDS and took
 the three SRAM cells as black boxes without layout. There is no separate
 KLayout read of the view.
@@ -485,22 +487,22 @@ sessions of its own and writes ``check.log``:
   are counted by kind, and every port with a budget, other than those held by
   case analysis, must have its setup or clock-to-output arc.
 
-On the run 14 database every part passed for both modes at both corners,
+On the run 15 database every part passed for both modes at both corners,
 in both grades' sets. The 800 MHz grade's log reads, in part::
 
    Abstract      398 signal pins checked against the database (direction, layer, box)
                  supply pins VDD 18 and VSS 18 M9 straps, obstructions on M1 M2 M3 M4 M5 M6 M7 M8
    Timing views of mode func at the slow corner
-   Netlist       94495 instances, 398 ports
+   Netlist       95554 instances, 398 ports
    Constraints   tweed_tdec_func_slow.sdc read without a warning, 5 clocks
    Parasitics    tweed_tdec.spef read without a warning
    Port slacks   393 ports, setup and hold as with the source constraints (largest difference 0.000 ps)
    Model         tweed_tdec_func_slow.lib, 398 ports, 622 arc sets: hold 219, setup 224,
                  combinational 2, Reg Clk to Q 167, min clock tree path 5, max clock tree path 5
 
-The ``shift`` models of run 14 have 637 arc sets, and the 1.0 GHz grade's
-log gives the same counts. Both logs are committed in runs/14/. The same
+The ``shift`` models of run 15 have 637 arc sets, and the 1.0 GHz grade's
+log gives the same counts. Both logs are committed in runs/15/. The same
 read-back was tried on a faulty view only with the views of run 07. With the pin of
 ``rec_tdata[5]`` taken out of that abstract, it reported ``FAIL: port
 rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
-code. That test was not repeated on the views of runs 09, 10 and 14.
+code. That test was not repeated on the views of runs 09, 10, 14 and 15.

@@ -420,3 +420,36 @@ The release sequence of release 1.2.1 is:
 3. A clean clone of the release commit at the working checkout's path, with
    its build folder linked to the same cache, and ``--release`` for both
    configurations there.
+
+The clean clone of ``96bbd4e`` was made at the working checkout's path,
+with the checkout moved aside meanwhile, because the stage hashes hold the
+scripts' absolute paths. Every stage's input hash matched, and nothing was
+rebuilt. ``make signoff SIGNOFF_ARGS="--release -j 8" TDEC_RUN=15`` on CPUs
+0 to 7 and ``make signoff-1g SIGNOFF_ARGS="--release -j 7"`` on CPUs 8 to 14
+ran side by side and ended in **SIGNOFF PASS** for both, 29 checks passed
+each, with lock judged against the locked files and record against
+runs/signoff.csv (17 items each), and frozen, antenna, rebuilt, levels and
+faults with nothing to judge. Each took about 35 minutes. The clone's
+``make signoff`` also ran the reports, the four-state run, the scan shift
+and the formal proofs again, and all passed. Its doc/reports.rst differs
+from the release commit's only in its source section, which names
+``96bbd4e`` without uncommitted changes, and it is the one committed after
+the release commit.
+
+12 What Was Not Done
+====================
+
+* No second or third power attempt was needed, so none was made or
+  estimated.
+* The record entries' place beside the formatter, which leaves the 1.0 GHz
+  grade +8.5 ps, and the slot subtrees' clock-pin slew of 56.1 ps at the
+  typical corner were read only after sign-off and were not traced.
+* The tree was not rebuilt without the gate groups, so the share of the
+  20.6 ps insertion gain that the smaller ungated subtree gives was not
+  measured.
+* CI was not run on a clean clone of this release's commits; its steps ran
+  one by one on the working checkout (bench, coverage and mutants of both
+  grades, activity, elaboration, four-state, formal, model and cases,
+  placement with its checks, and the early sign-off of both grades on the
+  placed database), and all passed.
+* A rebuild of release 1.2.1 from an empty build folder was not run.

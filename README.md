@@ -10,9 +10,9 @@ AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 with 11 SRAM
 macros, signed off in two grades on one layout: an 800 MHz and a 1.0 GHz
 core clock.
 
-![Final layout of release 1.2, cells coloured by unit](doc/images/layout.png)
+![Final layout of release 1.2.1, cells coloured by unit](doc/images/layout.png)
 
-*Final layout of release 1.2 (run 14), cells coloured by unit, from
+*Final layout of release 1.2.1 (run 15), cells coloured by unit, from
 `make picture`. Dark grey: SRAM macros (lane buffers in the western column,
 code-map banks back to back at the centre, return stacks north and south of
 them). Blue: lanes. Cyan: deskew. Green: parser. Red, orange and purple: walk
@@ -23,25 +23,27 @@ hold buffers.*
 
 ## Status
 
-Release 1.2 is signed off in both grades: the 800 MHz configuration
+Release 1.2.1 is signed off in both grades: the 800 MHz configuration
 (signoff/tweed_tdec.toml) and the 1.0 GHz configuration
 (signoff/tweed_tdec_1g.toml) reached **SIGNOFF PASS** on the same final
-database. Its build, run 14, is release 1.1's outline, pin order, bump plan
-and power grid with the RTL changed for 1.0 ns (runs 12 to 14). The release
-commit is 282a13b, and its flow commit is 6c8a4df: the flow up to the
-routed database is unchanged from commit 1f65964, and 6c8a4df adds the ECO
-stage's port buffer. The sequence was:
+database. Its build, run 15, is release 1.2 with a clock gate on each
+parser slot and each record-queue entry, in release 1.1's outline, pin
+order, bump plan and power grid. It meets release 1.2's own standard-cell
+power targets, which release 1.2 (run 14) missed, with 19.98 mW at 800 MHz
+against 21.0 mW and 25.18 mW at 1.0 GHz against 26.0 mW. The release
+commit is 96bbd4e, and its flow commit is a156c87 (42ed0fa after it
+changes only the elaboration check). The sequence was:
 
 1. `make final` with the flow commit, then `make signoff
-   SIGNOFF_ARGS="--record -j 8" TDEC_RUN=14` and `make signoff-1g
-   SIGNOFF_ARGS="--record -j 7"` side by side on the final database, with
+   SIGNOFF_ARGS="--record -j 6" TDEC_RUN=15` and `make signoff-1g
+   SIGNOFF_ARGS="--record -j 6"` side by side on the final database, with
    signoff/pending empty. Both ended in SIGNOFF PASS (28 checks passed each;
    frozen, antenna, rebuilt, levels, faults and record had nothing to judge)
    and wrote both configurations' figures to runs/signoff.csv. The project's
    clock, Gray-bus and Vt reports, the four-state run, the scan shift through
    the twelve chains of the final netlist and the formal proofs passed in the
    same `make signoff`.
-2. The release commit 282a13b holds runs/signoff.csv, doc/reports.rst,
+2. The release commit 96bbd4e holds runs/signoff.csv, doc/reports.rst,
    the pin order (regenerated, unchanged), the layout picture, and excerpts of
    the views of both grades (`make views`, read back in full) and of `make
    grade-timing`, all from that database.
@@ -56,17 +58,11 @@ stage's port buffer. The sequence was:
 "Release commit" means that commit throughout. signoff/pending is empty,
 and the locked tb/ has no pending list.
 
-The first sign-off pair on run 14's database failed one item in both
-configurations, the electrical check's `port_buffers`: the placement
-stage's `rec_tready` tree left the ready's three decode gates on the port.
-The ECO stage of 6c8a4df gives such a port a buffer at its pin, and the
-second pair passed (runs/, run 14, sections 6 and 7).
-
-Two of release 1.2's own targets are missed and open: the standard cells
-take 22.28 mW on the workload at 800 MHz against 21.0 mW, and 28.16 mW at
-1.0 GHz against 26.0 mW. No attempt to lower them was made in this release
-(section "Release 1.2 targets" below). The cell area, 13,442 um2, meets its
-target of 13,600 um2.
+The 1.0 GHz grade's setup slack is +8.5 ps at SS (release 1.2: +41.5 ps),
+on engine 0's path from stage N to a record entry placed beside the
+formatter, and the clock-pin slew at the typical corner is 56.1 ps against
+the sign-off's 60 ps (release 1.2: 32.2 ps). Both are within their limits
+and are the figures nearest them (runs/, run 15, sections 8 and 9).
 
 The DRC deck ran on the windows that the sign-off draws, not on the whole
 die. Timing, power and IR drop rest on typical-only SRAM views with a 10%
@@ -83,21 +79,26 @@ files generated from that build.
 | --- | --- | --- | --- | --- |
 | 1.0 | c3e4fc9 | run 09 | make final at 8b2edf8, ECO and final stages at a800178 | First signed-off release, 800 MHz |
 | 1.1 | eff2191 | run 10 | eff2191 (make final at ea0b359, ECO and final stages at a76eff5 and eff2191) | Entry clock gates, 19.68 mW standard-cell power |
-| 1.2 | 282a13b | run 14 | 6c8a4df (flow to the routed database as at 1f65964) | RTL for 1.0 ns, 1.0 GHz grade signed off beside the 800 MHz grade on one layout |
+| 1.2 | 282a13b | run 14 | 6c8a4df (flow to the routed database as at 1f65964) | RTL for 1.0 ns, 1.0 GHz grade signed off beside the 800 MHz grade on one layout; power targets missed |
+| 1.2.1 | 96bbd4e | run 15 | a156c87 | Record and parser slot clock gates; release 1.2's power targets met in both grades |
 
 Releases 1.0 and 1.1 were built and signed off before the term release
 commit was fixed: each release commit there is the commit that the build
-ran.
+ran. Release 1.2.1 replaces release 1.2 for the chip. Its ports, pin
+order, outline, bump plan, modes and port budgets are release 1.2's, and its
+power and IR drop are lower in both grades (doc/integration.rst, section 2).
 
 To rebuild a release, clone the repository, check out its release commit
 with an empty build folder, and run `make signoff SIGNOFF_ARGS=--release`
-(and, for release 1.2, `make signoff-1g SIGNOFF_ARGS=--release`). Release
-1.1 builds from eff2191 and from every later commit up to df75164. The
-commits from 6eb591e on, the first RTL change of release 1.2, build release
-1.2's design only, and release 1.2 builds from 282a13b and the later
-commits that change only documents. A rebuild of release 1.2 from an empty
-build folder was not run: its build reused the stages of run 14 that the
-flow's input hashes found unchanged.
+(and, from release 1.2 on, `make signoff-1g SIGNOFF_ARGS=--release`).
+Release 1.1 builds from eff2191 and from every later commit up to df75164.
+The commits from 6eb591e on, the first RTL change of release 1.2, build
+release 1.2's design only up to 5870fd9, and release 1.2 builds from 282a13b
+and those later commits. The commits from e9d4717 on, the first RTL change of
+release 1.2.1, build release 1.2.1's design, and release 1.2.1 builds from
+96bbd4e and the later commits that change only documents. Neither release 1.2
+nor release 1.2.1 was rebuilt from an empty build folder: each build reused
+the stages that the flow's input hashes found unchanged.
 
 The commits of releases 1.0 and 1.1 predate the testbench, the cases and
 the 1.0 GHz limits that are locked today. A sign-off of those commits beside
@@ -109,79 +110,75 @@ beside today's locked files was not run.
 
 ## Targets
 
-The table gives each target of the 800 MHz grade against run 14 (release
-1.2, records in runs/), with release 1.1 (run 10) beside it.
+The table gives each target of the 800 MHz grade against run 15 (release
+1.2.1, records in runs/), with release 1.2 (run 14) beside it.
 
-| Target | Limit | Release 1.2 (run 14) | Release 1.1 (run 10) | Source |
+| Target | Limit | Release 1.2.1 (run 15) | Release 1.2 (run 14) | Source |
 | --- | --- | --- | --- | --- |
 | Parser cycles per 128-bit word | at most 1.6 | 1.000 | 1.000 | `+test=workload`, sign-off bench |
 | Walk cycles per block, slowest engine | at most 1.0 | 1.000 | 1.000 | `+test=workload`, sign-off bench |
-| Testbench runs on RTL and final netlist | all pass | 19 of 19 items; 24 of 24 gate-level | 12 of 12; 24 of 24 | sign-off bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | 96.7% / 100% | sign-off mutants |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 99.1% / 98.3% | sign-off coverage, also in CI |
-| Setup, both modes, SS | WNS at least 0 | +94.2 ps (func, `core_rst_n` to `rec_tvalid`), +795.9 ps (shift) | +18.5 ps, +853.9 ps | sign-off slack |
-| Hold, both modes, all corners | WNS at least 0 | +8.0 ps (FF, both modes) | +8.2 ps | sign-off slack |
-| core_clk insertion, skew at SS | 350 ps, 80 ps | 345.4 ps, 72.8 ps | 317.9 ps, 54.9 ps | doc/reports.rst |
-| core_clk insertion, skew at FF | 350 ps, 80 ps | 237.9 ps, 62.7 ps | 206.2 ps, 40.7 ps | doc/reports.rst |
-| rx_clk insertion, skew | 350 ps, 80 ps | at most 77.0 ps, 13.4 ps (SS) | 76.1 ps, 14.7 ps | doc/reports.rst |
-| Gray bus delay, spread | 1.0 ns, 200 ps | at most 105.9 ps, 33.7 ps (SS); 55.4 ps, 18.1 ps (FF) | 111.0 ps, 39.7 ps (SS) | doc/reports.rst |
-| SLVT share | at most 35% | 4.8% | 11.2% | doc/reports.rst |
-| Outline | 200.448 x 160.380 um, die at most 32,148 um2 | 200.448 x 160.380 um, 32,148 um2, 57.4% at the floorplan | the same, 54% | locked goal, flow/check_floorplan.tcl |
-| Static IR drop, VDD / VSS | 3% each | 2.12% / 2.10% | 2.12% / 2.10% | sign-off ir, bump plan of the specification |
-| Total power on the workload | none | 69.89 mW: 22.28 standard cells, 29.12 SRAM Liberty, 18.50 specification's SRAM estimates | 67.30 mW | sign-off power, estimate |
-| Cell area | none in the limits | 13,442 um2 | 12,388 um2 | sign-off size |
+| Testbench runs on RTL and final netlist | all pass | 19 of 19 items; 24 of 24 gate-level | 19 of 19; 24 of 24 | sign-off bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | sign-off mutants |
+| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 98.9% / 98.2% | sign-off coverage, also in CI |
+| Setup, both modes, SS | WNS at least 0 | +84.8 ps (func, `core_rst_n` to `rec_tvalid`), +814.6 ps (shift) | +94.2 ps, +795.9 ps | sign-off slack |
+| Hold, both modes, all corners | WNS at least 0 | +8.3 ps (FF, both modes) | +8.0 ps | sign-off slack |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | 324.8 ps, 61.0 ps | 345.4 ps, 72.8 ps | doc/reports.rst |
+| core_clk insertion, skew at FF | 350 ps, 80 ps | 220.8 ps, 51.5 ps | 237.9 ps, 62.7 ps | doc/reports.rst |
+| rx_clk insertion, skew | 350 ps, 80 ps | at most 78.1 ps, 13.0 ps (SS) | 77.0 ps, 13.4 ps | doc/reports.rst |
+| Gray bus delay, spread | 1.0 ns, 200 ps | at most 131.4 ps, 59.3 ps (SS); 67.9 ps, 30.4 ps (FF) | 105.9 ps, 33.7 ps (SS) | doc/reports.rst |
+| SLVT share | at most 35% | 4.4% | 4.8% | doc/reports.rst |
+| Outline | 200.448 x 160.380 um, die at most 32,148 um2 | 200.448 x 160.380 um, 32,148 um2, 57.5% at the floorplan | the same, 57.4% | locked goal, flow/check_floorplan.tcl |
+| Static IR drop, VDD / VSS | 3% each | 2.10% / 2.09% | 2.12% / 2.10% | sign-off ir, bump plan of the specification |
+| Total power on the workload | none | 67.59 mW: 19.98 standard cells, 47.61 SRAMs (Liberty and the specification's estimates) | 69.89 mW | sign-off power, estimate |
+| Cell area | none in the limits | 13,537 um2 | 13,442 um2 | sign-off size |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | 0, 0 | flow logs |
 | DRC, LVS | clean | clean (DRC on the sign-off's windows) | clean | sign-off drc, lvs |
-| Slew, capacitance, fanout | within limits | worst slew 314.7 ps (SS) against 320 ps | 315.7 ps | sign-off electrical |
+| Slew, capacitance, fanout | within limits | worst slew 301.5 ps (SS) against 320 ps | 314.7 ps | sign-off electrical |
 | Input ports on logic | none without a buffer | none | none | sign-off electrical |
-| Clock-pin slew at typical | 60 ps | 32.2 ps | 31.4 ps | sign-off clocks |
+| Clock-pin slew at typical | 60 ps | 56.1 ps | 32.2 ps | sign-off clocks |
 | Scan shift, twelve chains | all deliver | 12 of 12 chains | 12 of 12 | tests/scan (`make scan`) |
 | Four-state reset | no unknown control output | pass, with and without traffic | pass | tests/fourstate (`make fourstate`) |
-| Synthesized cells | under 100,000 (locked) | 95,022; 94,483 placed | 86,763; 86,988 placed | sign-off size |
+| Synthesized cells | under 100,000 (locked) | 95,539; 95,543 placed | 95,022; 94,483 placed | sign-off size |
 
 ### The 1.0 GHz grade
 
-The table gives the 1.0 GHz configuration's figures from run 14's sign-off
-of the same final database, with release 1.1's layout timed at 1.0 ns (run
-11) beside it. The other limits are the 800 MHz grade's, and the figures
-that do not depend on the period are those of the table above.
+The table gives the 1.0 GHz configuration's figures from run 15's sign-off
+of the same final database, with release 1.2 (run 14) beside it. The other
+limits are the 800 MHz grade's, and the figures that do not depend on the
+period are those of the table above.
 
-| Target | Limit | Release 1.2 (run 14) | Release 1.1's layout (run 11) | Source |
+| Target | Limit | Release 1.2.1 (run 15) | Release 1.2 (run 14) | Source |
 | --- | --- | --- | --- | --- |
 | Walk cycles per block, slowest engine | at most 1.0 | 1.000 | 1.000 | `+test=workload` on `workload_1g`, sign-off bench |
 | Parser cycles per 128-bit word | at most 1.6 | 1.000 | 1.000 | sign-off bench |
-| Testbench runs on RTL and netlists | all pass | 19 of 19 items; 24 of 24 gate-level | 12 of 12; 24 of 24 | sign-off bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 90.0% / 100% (27 of 30, 20 of 20) | 96.7% / 100% | sign-off mutants |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 99.1% / 98.3% | sign-off coverage |
-| Setup, func, SS | WNS at least 0 | +41.5 ps (`u_config.held_valid` to `entry_data[151]`), no failing endpoint | -231.5 ps, 4,829 endpoints | sign-off slack; `make grade-timing` |
-| Setup, func, TT / FF | WNS at least 0 | +162.2 ps / +207.3 ps | -33.4 ps / +60.7 ps | sign-off slack |
-| Hold, FF | WNS at least 0 | +8.0 ps | +8.2 ps | sign-off slack |
-| Static IR drop, VDD / VSS | 3% each | 2.51% / 2.49% | 2.52% / 2.50% | sign-off ir |
-| Total power on the workload | none | 86.39 mW: 28.16 standard cells, 58.23 SRAMs | 83.07 mW | sign-off power, estimate |
+| Testbench runs on RTL and netlists | all pass | 19 of 19 items; 24 of 24 gate-level | 19 of 19; 24 of 24 | sign-off bench and gatesim |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 90.0% / 100% | sign-off mutants |
+| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 98.9% / 98.2% | sign-off coverage |
+| Setup, func, SS | WNS at least 0 | +8.5 ps (engine 0's `entry_end[1]` to `record[258]`), no failing endpoint | +41.5 ps | sign-off slack; `make grade-timing` |
+| Hold, FF | WNS at least 0 | +8.3 ps | +8.0 ps | sign-off slack |
+| Static IR drop, VDD / VSS | 3% each | 2.49% / 2.48% | 2.51% / 2.49% | sign-off ir |
+| Total power on the workload | none | 83.40 mW: 25.18 standard cells, 58.22 SRAMs | 86.39 mW | sign-off power, estimate |
 
 ### Release 1.2 targets
 
-Release 1.2 adds these targets of its own to the limits of both grades. The
-limits do not carry them, so the sign-off does not judge them.
+Release 1.2 added these targets of its own to the limits of both grades.
+The limits do not carry them, so the sign-off does not judge them.
 
-| Target | Grade | Bound | Release 1.1 | Release 1.2 (run 14) |
+| Target | Grade | Bound | Release 1.2 (run 14) | Release 1.2.1 (run 15) |
 | --- | --- | --- | --- | --- |
-| Standard-cell power on the workload | 800 MHz | at most 21.0 mW | 19.68 mW (run 10) | **22.28 mW, missed, open** |
-| Standard-cell power on the workload | 1.0 GHz | at most 26.0 mW | 24.83 mW on release 1.1's layout (run 11) | **28.16 mW, missed, open** |
-| Cell area | both | at most 13,600 um2 | 12,388 um2 | 13,442 um2, met |
-| SLVT share of cells | both | stated (limit 35%) | 11.2% | 4.8% (4,501 of 94,484 cells) |
-| Synthesized cells | both | under 100,000 (locked) | 86,763 | 95,022 |
+| Standard-cell power on the workload | 800 MHz | at most 21.0 mW | 22.28 mW, missed | 19.98 mW, met |
+| Standard-cell power on the workload | 1.0 GHz | at most 26.0 mW | 28.16 mW, missed | 25.18 mW, met |
+| Cell area | both | at most 13,600 um2 | 13,442 um2, met | 13,537 um2, met |
+| SLVT share of cells | both | stated (limit 35%) | 4.8% | 4.4% (4,226 of 95,543 cells) |
+| Synthesized cells | both | under 100,000 (locked) | 95,022 | 95,539 |
 
-The power figures are the sign-off's `power_mw` less `macro_power_mw`. Against
-release 1.1 at 800 MHz the registers take 1.83 mW more and the clock tree
-1.06 mW more; the parser (+1.21 mW) and the record queues (+1.17 mW), both
-changed for 1.0 ns, hold nearly all of it, and `core_clk` has 14,939 sinks
-against 13,270 (runs/, run 14, section 8.5). No attempt to lower the power
-was made in this release, so the three attempts that the release plan asks
-for before a target is left open were not made: the layout was signed off as
-built and the release went out with both power targets open. Clock gates over
-the parser's column registers and the record queues' ring are the first
-candidates; neither was tried or estimated.
+The power figures are the sign-off's `power_mw` less `macro_power_mw`. The
+first attempt met both targets: a clock gate on each parser slot (and one on
+its second headers) and on each record-queue entry, beside the engine gates
+on the trunk, estimated at 2.10 mW of clock-network power on the tree
+database before routing. At 800 MHz the parser takes 1.22 mW less and the
+record queues 1.00 mW less than in release 1.2 (runs/, run 15, section 9.5).
+No second or third attempt was needed.
 
 ## What is closed and what is open
 
@@ -194,49 +191,57 @@ for both modes, the flow to GDS with pins placed by interface, scan chains
 restitched by clock leaf after the tree, the ECO stage (Vt swaps, stronger
 drivers, split nets and port buffers), the standalone hand-off views of both
 grades with their read-back, the placement checks and the early sign-off in
-CI, and the release sign-off of both grades in run 14. Release 1.2 met every
-core_clk path at 1.0 ns in the outline (+41.5 ps at SS against release 1.1's
--231.5 ps) and kept hold at FF (+8.0 ps against +8.2 ps); its insertion
-delay and skew moved closer to their limits (runs/, run 14, section 8).
+CI, and the release sign-off of both grades in run 15. Release 1.2.1 meets
+every core_clk path at 1.0 ns in the outline, keeps hold at FF, and meets
+release 1.2's power and area targets in both grades.
 
 Open, and left as they are:
 
-* Release 1.2 misses its own standard-cell power targets in both grades:
-  22.28 mW at 800 MHz against 21.0 mW and 28.16 mW at 1.0 GHz against 26.0
-  mW (run 14, sections 8.5 and 9). No attempt to lower them was made, and
-  the release went out with both open. The increase over release 1.1 lies
-  in the parser's and the record queues' registers and clock leaves.
-* The design has 95,022 cells against the plan's 50,000 with three engines
-  (runs 01, 03 and 14; 86,763 in release 1.1), so the block and its clock
-  tree are larger than the plan assumed. It takes 57.4% of the outline's
-  core at the floorplan and 58.8% with the tree and repairs.
-* core_clk's latest sink at SS is at 345.4 ps against 350 ps, the figure of
-  release 1.2 nearest its limit (317.9 ps in release 1.1), and its skew 72.8
-  ps against 80 ps (run 14). The pin wire to the trunk buffer takes 40.8 ps
-  at SS and the buffer 41.4 ps, and the tree step's balance pads the early
-  subtree heads with whole buffers. Building the early subtrees to a target
-  latency instead was planned from these figures (run 14, section 3) and
-  not tried.
-* The entry gate of engine 2 has the longest enable: 726 ps from its
-  launching clock pin at SS, 22 ps over the specification's budget for it
-  (section 10.4.3: 850 ps less the gate's 145.8 ps lead), while its check
-  keeps +53.9 ps at 1.0 ns (run 14, section 8.1). Whether the RTL of run 12
-  lengthened it was not traced.
+* The 1.0 GHz grade keeps +8.5 ps of setup at SS, against release 1.2's
+  +41.5 ps. The record entries were placed beside the formatter that reads
+  them, east of the banks, so engine 0's stage N reaches them across the
+  die, and code-map bank 2's address pins keep +14.0 ps (run 15, section
+  9.1). No placement of the record entries near their engines was tried.
+* The clock-pin slew at the typical corner is 56.1 ps at a parser slot
+  header against the sign-off's 60 ps (release 1.2: 32.2 ps). The tree
+  step upsizes only leaf buffers whose slowest sink edge exceeds 50 ps at
+  SS, and the slot subtrees' leaves were not traced (run 15, section 8).
+* The parser's group of gates spreads from 266.5 to 313.0 ps at SS on the
+  tree database, because its second-header gates stand 30 um west of its
+  slot gates, and the balance step delays a group only as a whole (run 15,
+  section 4). The final skew is 61.0 ps against 80 ps.
+* Engine 1's entry gate has the nearest enable of the older gates, +32.4 ps
+  at SS and 1.0 ns from the parser's `packet_hart[6]` through 10 stages, with
+  its gate 157.1 ps ahead of its registers (run 15, section 9.2). Whether
+  its path is within the specification's budget of about 700 ps
+  (section 10.4.3) was not traced; run 14's engine 2 entry gate was 22 ps
+  over it.
+* Verilator warns (MULTIDRIVEN) that the parser slots and the record entries
+  are arrays written on several gated clocks. The elaboration check waives
+  that warning for those signals only (tests/elaboration/lint.vlt), since
+  Verilator simulates such arrays correctly; per-entry variables would
+  remove it but change the synthesized names, and were left for a later
+  release.
+* The design has 95,539 cells against the plan's 50,000 with three engines
+  (runs 01, 03 and 15; 86,763 in release 1.1), so the block and its clock
+  tree are larger than the plan assumed. It takes 57.5% of the outline's
+  core at the floorplan and 59.1% with the tree and repairs.
 * The flow's stage hashes (build/flow/*.inputs) hold the absolute paths of
   the scripts, so a checkout at another path redoes every stage even on the
-  same cache. The clean clone for release 1.2's `--release` runs was
-  therefore made at the path of the working checkout, which was moved aside
-  meanwhile (run 14, section 10).
+  same cache. The clean clones for the `--release` runs of releases 1.2 and
+  1.2.1 were therefore made at the path of the working checkout, which was
+  moved aside meanwhile (runs 14 and 15).
 * The placement stage's `rec_tready` tree leaves the ready's three decode
   gates on the port, and the ECO stage puts them behind a buffer at the pin
-  (run 14, section 6). Moving that buffer into the tree builder would
-  change the placement and was left for a later release.
-* The tree step adds 3,466 hold buffers (3,172 in release 1.0). Most serve
-  the 15 ps hold margin on scan hops inside one leaf, whose slack before
-  repair lies between 0 and 15 ps (run 08). On release 1.2's placement in
-  the outline it added 3,470, of which 3,028 are on scan inputs and 61 on
-  paths with less than 100 ps of setup at SS, all of those ahead of logic
-  gates (run 14).
+  (runs 14 and 15). Moving that buffer into the tree builder would change
+  the placement and was left for a later release.
+* Two `make` runs started in the same second can rewrite a stage's input
+  hash file side by side, and one of them then stops (run 15, section 8).
+  Runs were started apart instead; the hash step itself was not changed.
+* The tree step adds 3,684 hold buffers in run 15 (3,466 in release 1.1).
+  Most serve the 15 ps hold margin on scan hops, whose slack before repair
+  lies between 0 and 15 ps (run 08): 3,274 are on scan inputs and 27 on
+  paths with less than 100 ps of setup at SS.
 * A mutant that only widens an entry gate's enable changes no port, because
   every entry also holds on its write enable, so the bench cannot catch it.
   `make activity` now checks every cycle of the workload that each entry
@@ -247,8 +252,10 @@ Open, and left as they are:
   no port, so the locked bench cannot catch it. `make activity` compares
   each engine gate's enable with the specification's conditions in every
   workload cycle and failed on a copy with the enable held at 1 (run 12).
-  Mutant 26 (`u_parser.slot_header[76]` held at 1) survives the 1.0 GHz
-  bench only; why its cases leave that bit without effect was not traced.
+  Release 1.2's mutant 26 (`u_parser.slot_header[76]` held at 1), which
+  survived the 1.0 GHz bench only, is no longer in the draw since the RTL
+  change of release 1.2.1; why its cases left that bit without effect was
+  not traced.
 * At 1.0 GHz the testbench's lanes 0 and 3 keep one phase against
   `core_clk`, because their 2.000 ns clocks are exact multiples of 1.0 ns.
   Lanes 1 and 2 drift through every phase at both grades.
@@ -266,18 +273,18 @@ Open, and left as they are:
   to GCLK arc once the cell's conditional arc, true when ENA or SE is held at
   1 and carrying only the falling edge, is in force. In shift mode the
   placement check therefore holds test_mode at 1 on every load except the
-  SE pins of all six clock gates (the three engine gates and, from release
-  1.1, the three entry gates), which times the gated registers with no
-  endpoint excused, and the shift timing models are written with test_mode
-  free.
+  SE pins of every clock gate (the three engine gates, from release 1.1 the
+  three entry gates, and from release 1.2.1 the twelve record and eight slot
+  gates), which times the gated registers with no endpoint excused, and the
+  shift timing models are written with test_mode free.
 * The formatter mutant on a `placed_slot` bit survives the bench (sign-off
-  mutant 16 at release 1.2, 21 at release 1.1; run 12, section 4). formal/
+  mutant 16 at releases 1.2 and 1.2.1, 21 at release 1.1; run 12, section 4). formal/
   proves it equivalent to the design with abc pdr and aigsmt z3 (`make
   formal`), while the sign-off's own proof on the flat block does not finish.
 * The floorplan check's routing-layer test looks at the wires of the
   database it reads, and the placed database that CI gives it has none, so
   it judges only the flow's layer settings. The sign-off's routing check
-  judged the layers of run 14's routed database.
+  judged the layers of run 15's routed database.
 * The placement check traces the chains of placement. The chains restitched
   after the tree are built by flow/scan_reorder.tcl to lengths within one
   flop, and it fails when it cannot close a chain or when a chain would end
@@ -289,7 +296,8 @@ Open, and left as they are:
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
 * CI takes 34.1 minutes on an idle machine at a236aac, against its aim of
-  20 and release 1.1's 26.3 (334c74d). The increase is its flow lane, which
+  20 and release 1.1's 26.3 (334c74d). It was not timed again for release
+  1.2.1, whose flow lane adds only the bank registers' step to placement. The increase is its flow lane, which
   now also builds the `rec_tready` tree and places a larger netlist in a
   denser core (31.0 minutes through placement). Stopping its flow at global
   placement, all that the requirements ask of it, would save about 6.8
