@@ -518,8 +518,10 @@ delays the latest, so the insertion delay stays that of the deepest subtree
 (309.8 ps at SS in release 1.0, against the 350 ps cap). The skew left after
 the balance is within one buffer step between subtrees plus the spread inside
 a subtree, which was at most 65 ps in release 1.0, so it stays within 80 ps.
-Insertion and skew are measured on the final layout at SS and FF by the
-project's clock report.
+In release 1.2.1 an engine subtree holds 1,543 sinks, an entry subtree
+1,664, the ungated one 3,114, each engine's record group 400 and the parser's
+group 1,004. Insertion and skew are measured on the final layout at SS and FF
+by the project's clock report.
 
 9.2 Power grid
 --------------
