@@ -295,14 +295,12 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
-* CI takes 34.1 minutes on an idle machine at a236aac, against its aim of
-  20 and release 1.1's 26.3 (334c74d). It was not timed again for release
-  1.2.1, whose flow lane adds only the bank registers' step to placement. The increase is its flow lane, which
-  now also builds the `rec_tready` tree and places a larger netlist in a
-  denser core (31.0 minutes through placement). Stopping its flow at global
-  placement, all that the requirements ask of it, would save about 6.8
-  minutes and the tree's 4, but the placement checks would then read an
-  unlegalized database; this was not tried.
+* CI took 18.9 minutes on a clean clone of 5621247 (release 1.2.1's
+  documents) on an otherwise idle machine, within its aim of 20, against
+  34.1 minutes at a236aac (release 1.2) and 26.3 at 334c74d (release 1.1).
+  Its flow lane took 17.3 minutes through placement against 31.0 at
+  a236aac. Why the placement of release 1.2.1's netlist took so much less
+  was not traced, and one run does not show how much the time varies.
 
 ## Tools
 
@@ -332,7 +330,7 @@ Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the clock-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of a236aac (release 1.2's documents) passed (15 passed, 0 failed) in 34.1 minutes on an otherwise idle machine, with an empty HOME; the flow through placement took 31.0 minutes of it. A clean-clone run of 334c74d (release 1.1's RTL) took 26.3 minutes on an idle machine, and release 1.0 (c3e4fc9) 24.3 minutes on the same day. The 7.8 minutes more come from the flow lane, CI's critical path, which now also builds the `rec_tready` tree (about 4 minutes on 8 threads) and places 95,033 cells instead of 86,763 in a core at 57.4% instead of 54%; the aim is 20 minutes. |
+| `make ci` | The test command: the function checks (model, cases, elaboration, four-state, formal proofs, the clock-gate activity check, then `signoff run --only` lock and design, bench, coverage and mutants for the 800 MHz configuration and all five for the 1.0 GHz one) on 7 CPUs beside the flow through placement on 8, then the three placement checks and `signoff run --early` of both configurations on the placed database. It ends with a line `N passed, N failed`. A clean-clone run of 5621247 (release 1.2.1's documents) passed (15 passed, 0 failed) in 18.9 minutes on an otherwise idle machine, with an empty HOME; the flow through placement took 17.3 minutes of it. A clean-clone run of a236aac (release 1.2's documents) passed (15 passed, 0 failed) in 34.1 minutes on an otherwise idle machine, with an empty HOME; the flow through placement took 31.0 minutes of it. A clean-clone run of 334c74d (release 1.1's RTL) took 26.3 minutes on an idle machine, and release 1.0 (c3e4fc9) 24.3 minutes on the same day. At a236aac the 7.8 minutes more came from the flow lane, CI's critical path, which then also built the `rec_tready` tree (about 4 minutes on 8 threads) and placed 95,033 cells instead of 86,763 in a core at 57.4% instead of 54%; the aim is 20 minutes. |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees and scan restitching, global and detailed routing, the Vt-swap ECO on the routed database, and the final stage with the GDS |
 | `make reports` | doc/reports.rst from the final database: every Gray bus, each clock's insertion, skew and tree slew at SS and FF, the trunk buffer and the start of each core_clk subtree, the Vt mix and utilization; it fails where a figure is over its limit. `TDEC_RUN` names the run in it |
