@@ -33,14 +33,14 @@ module tdec_config
   input  logic                      aligned,
   input  logic                      align_lost,
   input  logic                      framing_error,
-  input  logic                      bad_hart,
+  input  logic [1:0]                bad_hart,
 
   input  logic                      column_valid,
-  input  logic                      column_ready
+  input  logic                      column_offered
 );
 
   localparam int RECORD_DEPTH = 4;
-  localparam int LINK_EVENTS  = 3;
+  localparam int LINK_EVENTS  = 4;
 
   localparam logic [63:0] ID_VALUE = {32'd0, 8'(HARTS), 4'd1, 4'(ENGINES), 16'h7DEC};
 
@@ -112,20 +112,23 @@ module tdec_config
   logic [LINK_EVENTS-1:0] link_event;
   logic [2:0]             record_count;
   logic [2:0]             record_free;
-  logic [1:0]             link_pending;
+  logic [2:0]             link_pending;
   logic                   command_fits;
 
+  // Stream order within a cycle. The parser's errors come from columns ahead
+  // of the marker column whose loss is seen in the same cycle, and its
+  // rejected packets lie ahead of its framing error.
   always_ff @(posedge clk) begin
     if (reset) begin
       link_event <= '0;
     end else begin
-      link_event <= {bad_hart, framing_error, align_lost};
+      link_event <= {align_lost, framing_error, bad_hart};
     end
   end
 
   assign record_free  = 3'(RECORD_DEPTH) - record_count;
-  assign link_pending = 2'(link_event[0]) + 2'(link_event[1]) + 2'(link_event[2]);
-  assign command_fits = record_free > 3'(link_pending);
+  assign link_pending = 3'(link_event[0]) + 3'(link_event[1]) + 3'(link_event[2]) + 3'(link_event[3]);
+  assign command_fits = record_free > link_pending;
 
   // ---------------------------------------------------------------------------
   // Command decoder
@@ -308,7 +311,7 @@ module tdec_config
   assign config_error = consume && error_now;
 
   // Sticky flags without bit 4, which is the live aligned flag
-  assign status_set   = {config_error, link_event, overflow_event};
+  assign status_set   = {config_error, link_event[0], link_event[2], link_event[3], overflow_event};
   assign status_clear = (consume && write_status) ? {head_data[8:5], head_data[3:0]} : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -361,23 +364,23 @@ module tdec_config
 
   // Columns are counted a cycle after they are offered or taken. One in the
   // cycle of a clear is dropped, as the clear would have dropped it.
-  logic column_offered;
-  logic column_taken;
+  logic count_offered;
+  logic count_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      column_offered <= 1'b0;
-      column_taken   <= 1'b0;
+      count_offered <= 1'b0;
+      count_taken   <= 1'b0;
     end else begin
-      column_offered <= column_valid && !write_offered;
-      column_taken   <= column_valid && column_ready && !write_columns;
+      count_offered <= column_offered && !write_offered;
+      count_taken   <= column_valid && !write_columns;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset || write_offered) begin
       offered_count <= '0;
-    end else if (column_offered) begin
+    end else if (count_offered) begin
       offered_count <= offered_count + 32'd1;
     end
   end
@@ -385,7 +388,7 @@ module tdec_config
   always_ff @(posedge clk) begin
     if (reset || write_columns) begin
       columns_count <= '0;
-    end else if (column_taken) begin
+    end else if (count_taken) begin
       columns_count <= columns_count + 32'd1;
     end
   end
@@ -450,13 +453,15 @@ module tdec_config
   logic [2:0]                    push_count;
   logic                          response;
 
-  // Link errors first, in code order, then the command's own record. Only a
-  // read response uses the data, so every push takes read_data.
+  // Link errors first, in stream order, then the command's own record. Only
+  // a read response uses the data, so every push takes read_data.
+  localparam logic [LINK_EVENTS-1:0][1:0] LINK_CODE = {2'd1, 2'd2, 2'd3, 2'd3};
+
   always_comb begin
     for (int i = 0; i < LINK_EVENTS; i++) begin
       push_valid[i] = link_event[i];
       push_class[i] = CTL_LINK_ERROR[1:0];
-      push_code[i]  = 2'(i + 1);
+      push_code[i]  = LINK_CODE[i];
     end
     push_valid[LINK_EVENTS] = consume && needs_record;
     push_class[LINK_EVENTS] = read_now ? CTL_RESPONSE[1:0] : CTL_CONFIG_ERROR[1:0];

@@ -16,6 +16,7 @@ module tdec_deskew
   output logic                   column_valid,
   output logic [127:0]           column_data,
   output logic                   column_start,
+  output logic                   column_offered,
   input  logic                   column_ready,
   output logic                   aligned,
   output logic                   align_lost
@@ -95,6 +96,7 @@ module tdec_deskew
   logic             marker_match;
   logic [7:0]       expected;
   logic             read_ready;
+  logic             column_whole;
   logic             column_pass;
   logic             marker_take;
   logic             column_take;
@@ -111,8 +113,9 @@ module tdec_deskew
 
   // Only a marker column waits for the sequence compare, so the data column
   // and its 128 column flops are decided without it.
-  assign read_ready  = aligned && !any_flushing && all_valid && column_ready;
-  assign column_pass = read_ready && no_marker;
+  assign column_whole = aligned && !any_flushing && all_valid && no_marker;
+  assign read_ready   = aligned && !any_flushing && all_valid && column_ready;
+  assign column_pass  = read_ready && no_marker;
   assign marker_take = read_ready && all_marker && marker_match;
   assign column_take = column_pass || marker_take;
 
@@ -178,11 +181,13 @@ module tdec_deskew
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      column_valid <= 1'b0;
-      column_start <= 1'b0;
+      column_valid   <= 1'b0;
+      column_start   <= 1'b0;
+      column_offered <= 1'b0;
     end else begin
-      column_valid <= column_pass;
-      column_start <= column_pass && start_pending;
+      column_valid   <= column_pass;
+      column_start   <= column_pass && start_pending;
+      column_offered <= column_whole;
     end
   end
 

@@ -128,8 +128,11 @@ module tdec_lane
   // Write side flush handshake
   // ---------------------------------------------------------------------------
   // The request follows the reset and is held until the core side has
-  // acknowledged it, so a short reset still completes its round. It takes a
-  // known value at the first edge of the reset whatever the power-up state.
+  // acknowledged it. A reset shorter than the round trip can zero the pointer
+  // on the edge at which the request falls, and the core side may then see
+  // the fall before the zeroed pointer, so such resets are not allowed. The
+  // request takes a known value at the first edge of the reset whatever the
+  // power-up state.
   logic       rx_hold;
   logic       rx_zero_pointer;
   logic       rx_blocked;

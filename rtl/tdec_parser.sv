@@ -16,7 +16,7 @@ module tdec_parser
   output packet_t [1:0] packet,
   output logic [1:0][HARTS-1:0] packet_hart,
   output logic          framing_error,
-  output logic          bad_hart
+  output logic [1:0]    bad_hart
 );
 
   localparam int SLOTS = 4;
@@ -472,14 +472,14 @@ module tdec_parser
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  // Two rejected packets in one cycle give two bad_hart pulses, the second one
-  // a cycle later.
-  logic [1:0] bad_pending;
-  logic [2:0] bad_total;
+  // Both packets of a cycle can be rejected, so bad_hart[1] marks a second
+  // rejection. A framing error of the same cycle lies behind both in the
+  // stream.
+  logic first_bad;
+  logic second_bad;
 
-  assign bad_total = {1'b0, bad_pending}
-                   + {2'b0, extract_first && !first_hart_ok}
-                   + {2'b0, extract_second && !second_hart_ok};
+  assign first_bad  = extract_first && !first_hart_ok;
+  assign second_bad = extract_second && !second_hart_ok;
 
   // A lone packet always leaves in slot 0. Each slot's hart leaves one-hot,
   // so that a hart queue takes its packets from one flop.
@@ -487,16 +487,15 @@ module tdec_parser
     if (reset || !aligned) begin
       packet_hart   <= '0;
       framing_error <= 1'b0;
-      bad_hart      <= 1'b0;
-      bad_pending   <= '0;
+      bad_hart      <= '0;
     end else begin
       for (int h = 0; h < HARTS; h++) begin
         packet_hart[0][h] <= first_valid ? first_fields.hart == 4'(h) : second_valid && second_fields.hart == 4'(h);
         packet_hart[1][h] <= first_valid && second_valid && second_fields.hart == 4'(h);
       end
       framing_error <= extract_error;
-      bad_hart      <= bad_total != '0;
-      bad_pending   <= (bad_total > 3'd3) ? 2'd3 : (bad_total == '0) ? 2'd0 : 2'(bad_total - 3'd1);
+      bad_hart[0]   <= first_bad || second_bad;
+      bad_hart[1]   <= first_bad && second_bad;
     end
   end
 

@@ -128,31 +128,33 @@ module tweed_tdec
   logic         column_valid;
   logic [127:0] column_data;
   logic         column_start;
+  logic         column_offered;
   logic         column_ready;
   logic         aligned;
   logic         align_lost;
 
   tdec_deskew u_deskew (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .head_valid   (lane_head_valid),
-    .head_data    (lane_head_data),
-    .head_marker  (lane_head_marker),
-    .level        (lane_level),
-    .flushing     (lane_flushing),
-    .pop          (lane_pop),
-    .column_valid (column_valid),
-    .column_data  (column_data),
-    .column_start (column_start),
-    .column_ready (column_ready),
-    .aligned      (aligned),
-    .align_lost   (align_lost)
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .head_valid     (lane_head_valid),
+    .head_data      (lane_head_data),
+    .head_marker    (lane_head_marker),
+    .level          (lane_level),
+    .flushing       (lane_flushing),
+    .pop            (lane_pop),
+    .column_valid   (column_valid),
+    .column_data    (column_data),
+    .column_start   (column_start),
+    .column_offered (column_offered),
+    .column_ready   (column_ready),
+    .aligned        (aligned),
+    .align_lost     (align_lost)
   );
 
   packet_t [1:0] packet;
   logic [1:0][HARTS-1:0] packet_hart;
   logic       framing_error;
-  logic       bad_hart;
+  logic [1:0] bad_hart;
   logic       loss;
 
   tdec_parser u_parser (
@@ -328,7 +330,7 @@ module tweed_tdec
     .framing_error  (framing_error),
     .bad_hart       (bad_hart),
     .column_valid   (column_valid),
-    .column_ready   (column_ready)
+    .column_offered (column_offered)
   );
 
   // ---------------------------------------------------------------------------
