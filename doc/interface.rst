@@ -140,7 +140,7 @@ differential-address units.
 to the end of the packet's last block, 1 to 65,535. The branch map holds one bit
 for each conditional branch walked, bit 0 for the first, 1 for taken. The
 differential address is a two's-complement number of 16 x d bits, low unit
-first.
+first. Only the format of a pad is read.
 
 The parser reports a framing error (STATUS bit 6, section 6.2) for any of
 these: an invalid format, a size field that disagrees with the table, a sync packet with
@@ -148,10 +148,13 @@ these: an invalid format, a size field that disagrees with the table, a sync pac
 column arrives. A framing error sends a link error record (framing), every hart
 is marked with a loss (Specification, section 5.4), and the parser discards data up to the
 next marker column. A packet cut off by a marker column restarts the parser at
-the column after that marker. Map bits above ``branches`` are not read.
+the column after that marker. A packet cut off by a marker column that fails
+its check gives no framing error. Alignment is lost instead (Specification,
+section 7.3). Map bits above ``branches`` are not read.
 
 A packet whose hart is 4 x ENGINES or more is dropped and reported as a link
-error (bad hart).
+error (bad hart). A header that is a framing error is reported as framing,
+whatever its hart.
 
 4 Code-Map Entries
 ==================
@@ -279,8 +282,10 @@ code.
 ---------
 
 Records of one hart leave in the order of its packets. Read responses and
-configuration errors leave in the order of their commands. The order between
-harts, and between harts and the configuration's records, is free.
+configuration errors leave in the order of their commands. Link errors leave in
+stream order. The errors of a column leave before those of later columns and
+before the alignment loss at a later marker column. The order between harts,
+and between harts and the configuration's records, is free.
 
 6 Configuration
 ===============
@@ -323,12 +328,19 @@ entries still wait in the write queue. A read after a write returns the written
 value, and a lookup issued after a load's last entry was written reads that
 entry.
 
+No port shows when a load entry has been written. A write is granted at the
+latest in the 17th cycle in which it is offered (section 8), and the entry
+behind it is offered in the next cycle. When a beat transfers, at most three
+entries are ahead of it in the input buffer and the write queue, and the first
+of them has been offered from the cycle before or earlier. A load entry is
+therefore written at most 66 core cycles after its beat transfers.
+
 6.2 Registers
 -------------
 
-The registers are 64 bits wide. Writes to read-only registers and to undefined
-addresses are ignored. A read of an undefined address returns a response with
-code 1 and data 0.
+The registers are 64 bits wide, and bits not listed below read as 0. Writes
+to read-only registers and to undefined addresses are ignored. A read of an
+undefined address returns a response with code 1 and data 0.
 
 .. table:: Registers
 
@@ -341,18 +353,21 @@ code 1 and data 0.
    0x03     SYNC      RO      Bit h set while hart h is in sync
    0x04     DROPS     RW      Packets dropped at full hart queues, saturating at
                               2^32 - 1; a write clears it
-   0x05     OFFERED   RW      Cycles in which the deskew offers a column to the parser,
+   0x05     OFFERED   RW      Cycles in which the deskew holds a whole data column for
+                              the parser (aligned, a data word at the head of every
+                              lane, no flush), whether the parser takes it or not,
                               32 bits, wrapping; a write clears it
-   0x06     COLUMNS   RW      Columns taken by the parser, 32 bits, wrapping; a write
-                              clears it
+   0x06     COLUMNS   RW      Data columns passed to the parser, including those it
+                              discards after a framing error. Marker columns are not
+                              counted. 32 bits, wrapping; a write clears it
    0x08+e   BLOCKS_e  RW      Blocks walked by engine e, 32 bits, wrapping; a write
                               clears it
    =======  ========  ======  =========================================================
 
 Sticky STATUS bits are cleared by writing 1 to them. A flag set in the same
 cycle as its clear stays set. OFFERED divided by COLUMNS is the parser's cycles
-per column, and the change of BLOCKS_e over a time window gives engine e's
-cycles per block.
+per column, which rises above 1 when the parser holds the lanes back. The
+change of BLOCKS_e over a time window gives engine e's cycles per block.
 
 7 Resets
 ========
@@ -360,9 +375,9 @@ cycles per block.
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer. The minimum lengths below cover every clock, pipeline and
 handshake that a reset must clear while it is asserted. The lane flush of a
-reset ends after its release: every lane's write side (for ``core_rst_n``) or
-lane N's (for ``rx_rst_nN``) drops the words that arrive up to 12 ns after the
-release, and the lane reads as empty meanwhile.
+reset ends after its release. Every lane's write side (for ``core_rst_n``) or
+lane N's (for ``rx_rst_nN``) may drop the words that arrive up to 12 ns after
+the release, and keeps every later word. The lane reads as empty meanwhile.
 
 .. table:: Minimum reset lengths
 
@@ -389,9 +404,9 @@ A reset of one domain alone does the following at the ports.
                the lane buffers after the flush. Lane overflows during the reset are not
                reported. After release the deskew searches for alignment.
    rx_rst_nN   Lane N's words are ignored, lane N is flushed, alignment is lost (link error
-               record, loss marks on every hart). The other lanes keep filling and may
-               overflow. The other ports are not affected. After release the deskew aligns
-               on the next common marker column.
+               record, loss marks on every hart). The other lanes are searched
+               (Specification, section 7.1) and do not overflow. The other ports are not
+               affected. After release the deskew aligns on the next common marker column.
    ==========  ==============================================================================
 
 After the release of ``core_rst_n`` the configuration stream accepts a command
@@ -425,8 +440,13 @@ address or resource, or says that the order is free.
    Records of one hart                             In packet order.
    Hart records against configuration records      Order free.
    Read responses and configuration errors         In command order.
-   Link errors against responses                   Order free. Link errors keep their own order.
-   A link error with the configuration queue full  The record is dropped. Its STATUS bit is still set.
+   Link errors against responses                   Order free. Link errors leave in stream order (section 5.5).
+   A link error with the configuration queue full  The record is dropped. Its STATUS bit is still set. The
+                                                   queue holds four records, and the link errors of a cycle
+                                                   take its free entries in stream order.
+   An alignment loss with packets in the parser    They can be lost with their link errors (Specification,
+                                                   section 7.3). Those errors are not reported and set no
+                                                   STATUS bit.
    A STATUS flag set and cleared in one cycle      The flag stays set.
    A counter increment and a write that clears it  The count of that cycle is kept.
    A register read after a write to it             Returns the written value.

@@ -103,8 +103,9 @@ keeps its write enable in its data logic. On the workload a column arrives
 in 48% of the cycles at 800 MHz and 40% at 1.0 GHz, so a slot gate is open in
 about a quarter of those and a second-header gate in about half.
 
-The parser clears its window whenever alignment is lost and restarts at the
-first column after the next marker column.
+Whenever alignment is lost, the parser's ring and pipeline are cleared
+(section 7.3), and parsing restarts at the first column after the next marker
+column.
 
 4 Code-Map Arbitration
 ======================
@@ -141,9 +142,11 @@ from the cycle in which an entry is first offered.
 ----------------
 
 Hart h is served by engine h / 4 in slot h mod 4. Each engine issues one
-lookup a cycle, for the hart in slot (cycle mod 4), so each hart issues every
-fourth cycle. A lookup passes four stages and its result sets the hart's next
-address in time for the hart's next slot.
+lookup a cycle, for the hart in its slot, which advances in every cycle in
+which the engine's gate is open (section 5.7), so the engines' slots keep no
+fixed phase to one another. A hart issues every fourth cycle while its
+engine's gate is open. A lookup passes four stages and its result sets the
+hart's next address in time for the hart's next slot.
 
 .. table:: Lookup stages
 
@@ -228,7 +231,10 @@ hart gets a loss mark: on the last packet in its queue, or, with an empty
 queue, directly. At the mark the engine sends an error record (loss) in the
 hart's next slot and the hart goes out of sync. Every hart gets the record,
 including a hart that was never in sync. Packets that arrive after the mark are
-handled in order after it.
+handled in order after it. A loss mark for a hart whose last packet already
+carries one, or whose loss record is still due with no packet queued behind
+it, sends no second record. An overflow record and a loss record that are due
+together leave in one group, overflow first.
 
 5.5 Return stacks
 -----------------
@@ -269,7 +275,7 @@ below. The parser's eight gates are given in section 3.
    =================================  ==================================================  =============
    ``g_engine[N].u_clock_gate``       Every engine register except the entries below      ``test_mode``
    ``g_engine[N].u_entry_gate``       The 16 packet entries of the hart queues            ``test_mode``
-   ``g_engine[N].g_record[E].u_...``  Entry E of the record queue (``u_record_gate``)    ``test_mode``
+   ``g_engine[N].g_record[E].u_...``  Entry E of the record queue (``u_record_gate``)     ``test_mode``
    =================================  ==================================================  =============
 
 The engine gate is enabled while the core reset is asserted, while any of its
@@ -346,9 +352,16 @@ heads' valid and marker flags alone.
 Alignment is lost when a later marker column fails the check above, when a read
 finds a marker on some lanes and data on others, or when any lane starts a
 flush. The deskew then sends a link error record (alignment lost), every hart
-gets a loss mark, the parser clears its window, and the search restarts.
-Alignment can be lost only while aligned, so a flush during the search sends no
-record.
+gets a loss mark, and the search restarts. The failing column stays at the
+heads, and the search starts from it. Alignment can be lost only while aligned,
+so a flush during the search sends no record.
+
+The parser's window and pipeline are cleared, so the packets that end in the
+last four data columns before the failing column can be lost, with their link
+errors. At a flush the same holds for the last four data columns passed to the
+parser. These are the packets that the boundary stage takes from the cycle
+before the loss is found onward, and the four ring slots (section 3) limit
+them to four columns.
 
 8 Clocks, Resets and Modes
 ==========================
@@ -392,14 +405,14 @@ cancels reads in flight and drops alignment, and the write side stops
 writing), zeroes its own pointer and, one cycle later, raises its acknowledge,
 which it holds while it sees the request. On the synchronized acknowledge the
 first side zeroes its pointer. Its request stays up until the reset is
-released and the acknowledge has been seen, so a short reset still completes
-its round. No Gray bus changes while the other side samples it for use, and
-the lane reads as empty on the core side throughout. Every handshake flop
-takes a known value at the first edge of its domain's reset, so the lanes are
-known after reset from any power-up state. A new reset of the same lane must
-not start before the acknowledge of the previous round has fallen (about 10 ns
-after the release), because a request would otherwise meet the old
-acknowledge.
+released and the acknowledge has been seen. A reset shorter than its minimum
+length (Interface, section 7) is not allowed. No Gray bus changes while the
+other side samples it for use, and the lane reads as empty on the core side
+throughout. Every handshake flop takes a known value at the first edge of its
+domain's reset, so the lanes are known after reset from any power-up state. A
+new reset of the same lane must not start before the acknowledge of the
+previous round has fallen (about 10 ns after the release), because a request
+would otherwise meet the old acknowledge.
 
 8.3 Modes
 ---------
@@ -424,12 +437,12 @@ asynchronous reset and are not on a chain.
 
 .. table:: Scan chains
 
-   =======  =========  ======================  ===============================
-   Chain    Clock      Flops                   Ports
-   =======  =========  ======================  ===============================
-   0 to 7   core_clk   one eighth of 13,257    ``scan_in[k]``, ``scan_out[k]``
-   8 + N    rx_clkN    71                      ``scan_in[8+N]``, ``scan_out[8+N]``
-   =======  =========  ======================  ===============================
+   =======  =========  =====================================  ===================================
+   Chain    Clock      Flops                                  Ports
+   =======  =========  =====================================  ===================================
+   0 to 7   core_clk   one eighth of the core_clk scan flops  ``scan_in[k]``, ``scan_out[k]``
+   8 + N    rx_clkN    71                                     ``scan_in[8+N]``, ``scan_out[8+N]``
+   =======  =========  =====================================  ===================================
 
 The scan flop has only an inverted output, so a bit shifted through a chain of
 L flops leaves it inverted when L is odd. The stitching step lists every
