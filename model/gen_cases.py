@@ -19,9 +19,9 @@ from tdec_model import (  # noqa: E402
     record_hex, run_case,
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     END_ICALL, END_RESERVED, FMT_SYNC, FMT_BRANCH, FMT_ADDRESS, ENGINES, HARTS,
-    MAP_ENTRIES, MASK64, REC_CONTROL, REG_ID, REG_STATUS, REG_SYNC, REG_DROPS,
+    MAP_ENTRIES, MASK64, REC_CONTROL, CLASS_LINK, REG_ID, REG_STATUS, REG_SYNC, REG_DROPS,
     REG_BLOCKS, Ambiguous, Registers, decode, run_commands, marker_word, data_word, deskew,
-    parse_packet, signed,
+    parse_packet, receive, signed,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -484,6 +484,34 @@ class Case:
     window: tuple = (0, 0)
     flags: int = 0
     timing: Timing = None
+    uncertain: tuple = ()
+
+
+def uncertain_links(case):
+    """For each link error of a case in stream order, whether it may be
+    missing: those raised in a column within the lane-line windows of
+    case.uncertain."""
+    arrivals, _ = receive(case.lanes)
+    marks = []
+    for arrival in arrivals:
+        if arrival.kind == "packet" and arrival.packet.hart < HARTS:
+            continue
+        line = round(arrival.time / cycles_per_line())
+        marks.append(any(first <= line < last for first, last in case.uncertain))
+    return marks
+
+
+def expect_lines(case, records):
+    """expect.hex lines, with unused slot 1 of a link record set to 1 where
+    the record may be missing."""
+    marks = iter(uncertain_links(case))
+    lines = []
+    for record in records:
+        line = record_hex(record)
+        if record[0] >> 13 == REC_CONTROL and record[0] >> 5 & 0xF == CLASS_LINK and next(marks):
+            line = "%021x" % (int(line, 16) | 1 << 48)
+        lines.append(line)
+    return lines
 
 
 def case_files(case):
@@ -493,7 +521,7 @@ def case_files(case):
         files["lane%d.hex" % lane] = ["%09x" % line for line in case.lanes[lane]]
     files["cfg.hex"] = [beat_hex(beat) for beat in case.early] or ["0"]
     files["cfg_late.hex"] = [beat_hex(beat) for beat in case.late] or ["0"]
-    files["expect.hex"] = [record_hex(record) for record in outcome.records] or ["0"]
+    files["expect.hex"] = expect_lines(case, outcome.records) or ["0"]
     sizes = [len(case.lanes[0]), len(case.early), len(outcome.records), len(case.late),
              case.late_start, case.window[0], case.window[1], case.flags]
     files["sizes.hex"] = ["%08x" % value for value in sizes]
@@ -1583,12 +1611,142 @@ def case_corners():
 
 
 # =============================================================================
+# link_order: link errors in stream order
+# =============================================================================
+
+# Hart 13 names no hart of a three-engine build
+BAD_HART = 13
+FORMAT_FOUR = header(4, 0, 0, 0)
+SYNC_WITH_BRANCHES = header(FMT_SYNC, 2, 2, 3)
+
+
+def bad_branch():
+    return Packet(FMT_BRANCH, BAD_HART, count=1)
+
+
+def bad_sync(syncs):
+    return Packet(FMT_SYNC, BAD_HART, address=syncs.next(CODE_BASE))
+
+
+def raw_units(*units):
+    return Packet(0, 0, raw=tuple(units))
+
+
+def wrong_number(sequence):
+    words = [marker_word(sequence)] * 4
+    words[1] = marker_word((sequence + 7) & 0xFF)
+    return words
+
+
+def column_start(rng, traffic, packets, lead=0):
+    """A marker column, then the packets from unit lead of the next column,
+    behind an unsynced branch packet of lead units."""
+    traffic.next_marker()
+    traffic.hold_marker()
+    if lead:
+        traffic.send(Packet(FMT_BRANCH, rng.randrange(HARTS), count=rng.randrange(1, 0x10000),
+                            branches=rng.randrange(17, 32) if lead == 4 else rng.randrange(17)))
+    for packet in packets:
+        traffic.send(packet)
+
+
+def failing_marker(traffic, packets, columns, separator, uncertain=None):
+    """The packets in the data column that lies the given number of columns
+    before a marker column that fails its check, then a segment lost to the
+    search, a marker column that aligns, and the separator packets at unit 0.
+    With uncertain given, the lane lines of the packets' column are added
+    to it."""
+    traffic.hold_marker()
+    if traffic.units:
+        traffic.pad()
+    while traffic.segment < 64 - columns:
+        traffic.pad()
+    first = traffic.line()
+    for packet in packets:
+        traffic.send(packet)
+    traffic.pad()
+    if uncertain is not None:
+        uncertain.append((first, traffic.line()))
+    while traffic.segment < 64:
+        traffic.pad()
+    traffic.marker(corrupt=wrong_number)
+    traffic.hold_marker()
+    traffic.end_segment()
+    traffic.marker()
+    traffic.hold_marker()
+    for packet in separator:
+        traffic.send(packet)
+
+
+def case_link_order():
+    rng = random.Random(1212)
+    writer = LaneWriter()
+    traffic = Traffic(rng, writer, 0x30, spacing=(64, 65))
+    syncs = SyncAddresses()
+    uncertain = []
+    traffic.idle(8)
+    traffic.marker()
+    traffic.hold_marker()
+
+    # Bad-hart packets and a framing error taken together, at unit 0 and
+    # behind lead packets of three and four units
+    shapes = (
+        lambda: [bad_branch(), raw_units(FORMAT_FOUR)],
+        lambda: [bad_sync(syncs), raw_units(SYNC_WITH_BRANCHES)],
+        lambda: [bad_branch(), bad_branch(), raw_units(FORMAT_FOUR)],
+        lambda: [bad_sync(syncs), raw_units(FORMAT_FOUR)],
+        lambda: [bad_branch(), bad_sync(syncs), raw_units(SYNC_WITH_BRANCHES)],
+        lambda: [bad_sync(syncs), bad_branch(), raw_units(FORMAT_FOUR)],
+    )
+    for lead in (0, 3, 4):
+        for shape in shapes:
+            column_start(rng, traffic, shape(), lead)
+    traffic.end_segment()
+    traffic.marker()
+
+    # Errors five and six columns before a marker column that fails its
+    # check are always reported, ahead of the alignment loss
+    for columns in (5, 6):
+        for packets in ([raw_units(FORMAT_FOUR)], [bad_branch(), raw_units(FORMAT_FOUR)],
+                        [bad_sync(syncs), raw_units(SYNC_WITH_BRANCHES)], [bad_branch()],
+                        [bad_branch(), bad_branch()]):
+            failing_marker(traffic, packets, columns, [])
+
+    # In the last four columns before it, an error can be lost with the
+    # parser's window. The separator is certain and of another kind, so a
+    # late record of the uncertain one cannot pass for it.
+    for columns in (2, 2, 3, 4):
+        failing_marker(traffic, [raw_units(FORMAT_FOUR)], columns, [bad_branch()], uncertain)
+        failing_marker(traffic, [bad_branch()], columns, [raw_units(FORMAT_FOUR)], uncertain)
+
+    # Floods of three-unit bad-hart packets come faster than the record
+    # queue drains, so some of their records are dropped. Each ends five
+    # columns before a failing marker column.
+    for columns in (24, 40, 56):
+        traffic.end_segment()
+        traffic.marker()
+        traffic.hold_marker()
+        while traffic.segment < 59 - columns:
+            traffic.pad()
+        first = traffic.line()
+        while traffic.segment < 60 and (traffic.segment < 59 or len(traffic.units) <= 5):
+            traffic.send(bad_branch())
+        uncertain.append((first, traffic.line() + 1))
+        failing_marker(traffic, [], 5, [raw_units(FORMAT_FOUR)])
+    close_traffic(traffic)
+    lanes = writer.finish(length=traffic.line() + 200)
+    # Flag bit 0: a framing error that is lost takes its loss records with it
+    return Case("link_order", lanes, map_load(CodeMap()), flags=1, timing=Timing(),
+                uncertain=tuple(uncertain))
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 CASE_BUILDERS = [case_smoke, case_workload, case_random, case_faults, case_overflow,
                  case_load, case_deskew_late, case_deskew_light, case_deskew_lead, case_reset,
-                 case_parser, case_corners]
+                 case_parser, case_corners, case_link_order]
 
 # The workload keeps each hart's queue two to three packets deep at exactly
 # four cycles a slot, so its pacing holds at one ratio only. The parser case

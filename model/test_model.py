@@ -7,8 +7,8 @@ import unittest
 from model import tdec_model
 from model.tdec_model import (
     Ambiguous, CodeMap, Entry, Hart, HartTrack, LaneWriter, Packet, Timing, address_tag,
-    encode_entry, entry_index, parse_packet, receive, run_case, run_commands, read_command,
-    write_command, command_beats, Registers, HARTS,
+    encode_entry, entry_index, marker_word, parse_packet, receive, run_case, run_commands,
+    read_command, write_command, command_beats, Registers, HARTS,
     END_NONE, END_BRANCH, END_JUMP, END_CALL, END_RETURN, END_INDIRECT,
     FMT_SYNC, FMT_BRANCH, FMT_ADDRESS,
 )
@@ -162,6 +162,22 @@ class FormatTest(unittest.TestCase):
         self.assertEqual(outcome.records, [(0xE023,), (0xC40C, 0x2000, 0, 0, 0),
                                            (0xE040, 0x0090, 0, 0, 0),
                                            (0xE040, 0x0010, 0, 0, 0)])
+
+    def test_link_errors_in_stream_order(self):
+        # A bad-hart packet ahead of a framing error in one column, and an
+        # error two columns ahead of a marker column that fails its check
+        writer = LaneWriter()
+        writer.marker(1)
+        writer.data(Packet(FMT_BRANCH, 13, count=1).units() + [0x0004, 0, 0, 0, 0])
+        for _ in range(63):
+            writer.data([0] * 8)
+        writer.marker(2)
+        for index in range(64):
+            writer.data([0x0004 if index == 62 else 0] + [0] * 7)
+        writer.column([marker_word(3), marker_word(10), marker_word(3), marker_word(3)])
+        outcome = run_case([], writer.finish())
+        links = [record for record in outcome.records if record[0] >> 5 == 0x701]
+        self.assertEqual(links, [(0xE023,), (0xE022,), (0xE022,), (0xE021,)])
 
 
 # =============================================================================
