@@ -116,7 +116,12 @@ $(BUILD)/eco.inputs: $(BACKEND_FLOW)/eco.tcl $(BACKEND_FLOW)/eco_route.tcl $(BAC
 $(BUILD)/eco.done: $(BUILD)/route.done $(BUILD)/eco.inputs
 	$(ECO_SETTINGS) TDEC_ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO_SETTINGS) TDEC_ECO_STEP=swap $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(RESULTS)/5_4_eco_route_pins.txt
+	for attempt in 1 2 3; do \
+	  if $(ECO_SETTINGS) $(ORFS) run RUN_SCRIPT=$(BACKEND_FLOW)/eco_route.tcl \
+	       RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
+	  if [ $$attempt = 3 ] || ! grep -q 'ERROR DRT-1231' $(LOGS)/5_4_eco_route_$$attempt.log; then exit 1; fi; \
+	done
 	touch $@
 
 # ------------------------------------------------------------------------------

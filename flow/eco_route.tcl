@@ -269,8 +269,48 @@ foreach inst $resized {
     }
   }
 }
+
+# Nets of pins that stopped an earlier attempt are routed again as well
+set retry_file $::env(RESULTS_DIR)/5_4_eco_route_pins.txt
+if {[file exists $retry_file]} {
+  set file [open $retry_file]
+  set retry_pins [split [string trim [read $file]] \n]
+  close $file
+  foreach pin $retry_pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance for pin $pin"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route: net [$net getName] of $pin is routed again"
+  }
+}
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1} message]
+set route_text [utl::teeStringEnd]
+
+# The router finds every pin's access again, and an untouched pin can come
+# out without an access point (DRT-1231) and stop it. Such pins are kept for
+# the next attempt, which the Makefile starts from the swapped database.
+if {$failed} {
+  set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {set pin}]
+  if {$message eq "DRT-1231" && [llength $pins]} {
+    set file [open $::env(RESULTS_DIR)/5_4_eco_route_pins.txt a]
+    puts $file [join $pins \n]
+    close $file
+  }
+  error "ECO route: detailed route failed ($message) at [join $pins {, }]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
