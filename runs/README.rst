@@ -27,7 +27,9 @@ sign-off, and its area is the sign-off's cell area with the macros. From run
 12 on the flow builds at 1.0 ns, and WNS and TNS are those of the 1.0 GHz
 grade. Run 15 changed the RTL at commit e9d4717, adding the record and parser
 slot clock gates for release 1.2's standard-cell power targets, and takes its
-figures from sign-off as run 14 does.
+figures from sign-off as run 14 does. Run 16 changed the RTL at commit
+65e981e, mending COLUMNS, OFFERED and the order of link error records, and
+takes its figures from sign-off as well.
 
 .. table:: Runs
 
@@ -49,4 +51,5 @@ figures from sign-off as run 14 does.
    13   Layout on a grown die           GDS        +0.014  0.0     +0.010  0         0      18,419
    14   Release 1.2 in the outline      sign-off   +0.042  0.0     +0.008  0         0/0    18,271
    15   Record and parser slot gates    sign-off   +0.008  0.0     +0.008  0         0/0    18,365
+   16   Link order, parser counters     sign-off   +0.024  0.0     +0.008  0         0/0    18,351
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========
