@@ -8,12 +8,14 @@ configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
 
-Every figure below comes from run 15, the build of release 1.2.1 (run record
-"Run 15: Clock Gates over the Record Queues and Parser Slots"), unless a table
-says otherwise. Release 1.2.1 has two grades on one final database, 800 MHz
-and 1.0 GHz, which
-differ only in the period of ``core_clk`` in ``func`` mode; where a figure
-depends on the period, both are given. The insertion and skew figures come
+Every figure below comes from run 16, the current build (run record "Run
+16: Link Errors in Stream Order and the Parser Counters"), unless a table
+says otherwise. Run 16 is release 1.2.1 with its port counters and link
+error order mended, in the same outline, pins and bump plan. It is not a
+release and is not signed off, because its ``core_clk`` skew exceeds the
+specification's 80 ps (section 3). It has two grades on one final database,
+800 MHz and 1.0 GHz, which differ only in the period of ``core_clk`` in
+``func`` mode; where a figure depends on the period, both are given. The insertion and skew figures come
 from section 3 of the Tweed-TDEC Trace Decoder: Clock, Gray-Bus and Vt
 Report, which ``make reports`` writes from the final database. ``make views``
 writes the views, the reference arrivals and the model figures of each grade
@@ -52,10 +54,10 @@ track, and the pins of a group are spread evenly over its span at a whole
 number of tracks. The flow refuses a pitch under two routing tracks (0.096 um
 on M4 and M5), because the neighbour's router must reach every pin on its own
 track and keep a free track between two pins for its via and line-end
-spacing. The groups of run 15 are given below, with their order from south to
+spacing. The groups of run 16 are given below, with their order from south to
 north or from west to east. Their pitches are far above that minimum, and the
-pin order, positions included, is identical to that of runs 09, 10 and 14
-(releases 1.0, 1.1 and 1.2).
+pin order, positions included, is identical to that of runs 09, 10, 14 and
+15 (releases 1.0 to 1.2.1).
 
 .. table:: Pin groups
 
@@ -109,9 +111,9 @@ apart and the rows about 40 um.
    ====  =====  ============================================  ===================
 
 Each bump's pad must be at least 16 um wide and land on one M9 strap of its
-rail. With this plan the static analysis of the run 15 sign-off of the 800
-MHz grade gave a drop of 2.10% (14.7 mV) on VDD and 2.09% (14.6 mV) on VSS,
-and that of the 1.0 GHz grade 2.49% (17.4 mV) and 2.48% (17.4 mV), against
+rail. With this plan the static analysis of the run 16 sign-off of the 800
+MHz grade gave a drop of 2.10% (14.7 mV) on VDD and 2.10% (14.7 mV) on VSS,
+and that of the 1.0 GHz grade 2.49% (17.4 mV) on each rail, against
 the specification's limit of 3% for each rail. All worst points lie at lane
 buffers near the west edge. The figures rest on the following:
 
@@ -120,12 +122,12 @@ buffers near the west edge. The figures rest on the following:
   supply.
 * The power is that of the final netlist on the testbench's sustained
   workload in the ``func`` mode at the typical corner, 67.6 mW at 800 MHz
-  and 83.4 mW at 1.0 GHz in run 15, each the sum of the three parts given
+  and 83.4 mW at 1.0 GHz in run 16, each the sum of the three parts given
   below. It rests on typical-only SRAM views and is an estimate.
 * The drop of the bumps, the package and the chip's own grid up to the bumps
   is not included.
 
-.. table:: Power drawn in the IR-drop analysis (run 15)
+.. table:: Power drawn in the IR-drop analysis (run 16)
 
    =========================================================  ========  ========
    Part                                                       800 MHz   1.0 GHz
@@ -150,7 +152,7 @@ drop up to the bumps must fit in what the chip's limit leaves.
 
 The 1.0 GHz grade is a drop-in for the 800 MHz grade in its outline, pins and
 bump plan, but not in its power. The chip must plan each grade's power and IR
-share as given below, both from run 15's sign-off of the one final database
+share as given below, both from run 16's sign-off of the one final database
 with each grade's configuration. The 1.0 GHz row replaces the plan's
 estimate of 84 mW, 48 mW and 2.7%, which release 1.1's layout run at 1.0 ns
 (run 11) had also kept within (83.1 mW, 2.52%).
@@ -161,8 +163,8 @@ estimate of 84 mW, 48 mW and 2.7%, which release 1.1's layout run at 1.0 ns
    Grade     Power     Cells and SRAM      IR drop on each   Source
                        estimates           rail
    ========  ========  ==================  ================  ==========================
-   800 MHz   67.6 mW   38.5 mW             2.1%              Run 15, 800 MHz sign-off
-   1.0 GHz   83.4 mW   48.5 mW             2.5%              Run 15, 1.0 GHz sign-off
+   800 MHz   67.6 mW   38.5 mW             2.1%              Run 16, 800 MHz sign-off
+   1.0 GHz   83.4 mW   48.5 mW             2.5%              Run 16, 1.0 GHz sign-off
    ========  ========  ==================  ================  ==========================
 
 The power is that of the workload, as above. The third column is the
@@ -171,7 +173,8 @@ kit's Liberty power of the SRAMs. Release 1.2 drew 69.9 mW and 40.8 mW at
 800 MHz and 86.4 mW and 51.5 mW at 1.0 GHz. The record and slot gates of
 release 1.2.1 take 2.3 mW off its standard cells at 800 MHz and 3.0 mW at
 1.0 GHz (run 15, section 9.5), so a chip planned around release 1.2 keeps
-its budgets with release 1.2.1.
+its budgets with release 1.2.1. Run 16 draws within 0.1 mW of release 1.2.1
+in both grades.
 
 3 Clocks
 ========
@@ -181,34 +184,37 @@ is balanced inside the block. Insertion delay is counted from the clock pin
 with the constraints' driving cell (``BUFx4_ASAP7_75t_R``) in front of it and
 5% OCV, late for the latest sink and early for the earliest. The sinks are the
 clock pins of the registers and the SRAMs. The latest sink of each lane
-clock is its SRAM's clock pin, and that of ``core_clk`` is a register (lane
-0's read pointer at SS, a walk-engine register at FF). The figures of run 15
-are given below. The tree does not depend on the grade.
+clock is its SRAM's clock pin, and that of ``core_clk`` is a register of
+engine 1's hart queue at both corners. The figures of run 16 are given
+below. The tree does not depend on the grade.
 
 .. table:: Clock insertion at the sinks
 
-   ========  ======  ========  ======  ====  ==================
-   Clock     Corner  Earliest  Latest  Skew  Reference register
-                     (ps)      (ps)    (ps)  late / early (ps)
-   ========  ======  ========  ======  ====  ==================
-   core_clk  SS      230.3     324.8   61.0  297.3 / 259.0
-   rx_clk0   SS      53.7      73.9    11.1  65.7 / 55.7
-   rx_clk1   SS      53.8      73.9    10.7  64.3 / 54.6
-   rx_clk2   SS      54.8      75.9    11.9  66.2 / 56.2
-   rx_clk3   SS      55.7      78.1    13.0  66.6 / 56.9
-   core_clk  FF      148.5     220.8   51.5  194.0 / 170.8
-   rx_clk0   FF      33.4      45.6    7.1   41.9 / 36.0
-   rx_clk1   FF      33.9      45.9    6.6   40.2 / 34.7
-   rx_clk2   FF      34.0      47.0    7.9   41.5 / 35.9
-   rx_clk3   FF      35.1      49.3    8.8   42.2 / 36.4
-   ========  ======  ========  ======  ====  ==================
+   ========  ======  ========  ======  =====  ==================
+   Clock     Corner  Earliest  Latest  Skew   Reference register
+                     (ps)      (ps)    (ps)   late / early (ps)
+   ========  ======  ========  ======  =====  ==================
+   core_clk  SS      200.2     331.5   101.7  292.3 / 255.5
+   rx_clk0   SS      56.5      75.4    9.4    68.8 / 58.5
+   rx_clk1   SS      52.4      72.9    11.3   62.6 / 53.3
+   rx_clk2   SS      55.7      76.9    11.6   66.8 / 56.9
+   rx_clk3   SS      52.5      73.0    11.3   62.8 / 53.4
+   core_clk  FF      129.9     233.7   84.9   192.0 / 168.9
+   rx_clk0   FF      35.5      45.8    4.8    43.6 / 37.6
+   rx_clk1   FF      33.0      45.3    7.2    39.4 / 33.9
+   rx_clk2   FF      34.8      47.6    7.4    41.7 / 36.0
+   rx_clk3   FF      32.9      45.5    7.4    39.4 / 33.9
+   ========  ======  ========  ======  =====  ==================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for every
-clock. The neighbours balance their port registers to the block's reference
+clock. Run 16's ``core_clk`` misses the skew limit at both corners, because
+engine 0's gated subtree spreads over 85 ps on its own; its earliest sinks
+are engine 0's registers. The port budgets below hold nonetheless, since
+they count from the reference register. The neighbours balance their port registers to the block's reference
 register of each clock, the register whose arrival at that corner lies
 nearest the mean arrival of the clock's registers. The port budgets of
 section 4 count from its arrival. The reference registers of the ``shift``
-mode differ slightly (``core_clk`` 308.1 / 271.2 ps at SS, since the clock
+mode differ slightly (``core_clk`` 291.3 / 255.0 ps at SS, since the clock
 gates are forced on) and are listed in its constraints files. The timing
 models of section 7 hold the tree from the clock pin without the driving
 cell, so the chip adds its own clock driver there.
@@ -246,10 +252,11 @@ as ``core_rst_n`` is asserted, without a clock edge. In ``shift`` mode every
 port has 4.0 ns outside against 10 ns clocks.
 
 The budgets are the same in both grades, so at 1.0 GHz every ``core_clk``
-port has 250 ps less inside the block. Release 1.2.1 meets every budget at 1.0
-ns: ``rec_tready`` keeps +107.7 ps at SS to the skid registers through its
-planned tree (release 1.1's layout missed it by 216.7 ps; specification,
-section 10.4.2), and each grade has its own views (section 7).
+port has 250 ps less inside the block. Run 16 meets every budget at 1.0 ns
+in the 1.0 GHz sign-off (its worst output is ``cfg_tready``, +115.8 ps at
+SS), ``rec_tready`` reaches its registers through its planned tree
+(specification, section 10.4.2), and each grade has its own views (section
+7).
 
 4.2 Budgets as numbers
 ----------------------
@@ -283,33 +290,32 @@ uncertainty and the budget outside.
    Ports                                                Corner  Model  Arrival  Inside  Room     Margin   Room     Margin
                                                                                         800 MHz  800 MHz  1.0 GHz  1.0 GHz
    ===================================================  ======  =====  =======  ======  =======  =======  =======  =======
-   ``laneN_data``, setup (worst lane)                   SS      115.1  56.9     172.0   1040     868.0    1040     868.0
-   ``laneN_header``, setup (worst lane)                 SS      103.7  55.1     158.8   1040     881.2    1040     881.2
-   ``laneN_valid``, setup (worst lane)                  SS      142.8  56.9     199.8   1040     840.2    1040     840.2
-   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  SS      -26.4  258.5    232.1   585      352.9    335      102.9
-   ``rec_tready``, setup                                SS      -3.8   258.5    254.7   660      405.3    410      155.3
-   ``cfg_tready``, clock to output                      SS      512.4  258.5    253.9   585      331.1    335      81.1
-   ``rec_*`` outputs, clock to output                   SS      492.2  258.5    233.7   660      426.3    410      176.3
-   ``laneN_data``, setup (worst lane)                   FF      43.3   37.1     80.4    1040     959.6    1040     959.6
-   ``laneN_header``, setup (worst lane)                 FF      38.2   35.4     73.6    1040     966.4    1040     966.4
-   ``laneN_valid``, setup (worst lane)                  FF      56.4   37.1     93.5    1040     946.5    1040     946.5
-   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  FF      -64.9  175.3    110.3   585      474.7    335      224.7
-   ``rec_tready``, setup                                FF      -25.1  175.3    150.2   660      509.8    410      259.8
-   ``cfg_tready``, clock to output                      FF      313.3  175.3    138.1   585      446.9    335      196.9
-   ``rec_*`` outputs, clock to output                   FF      286.6  175.3    111.4   660      548.6    410      298.6
+   ``laneN_data``, setup (worst lane)                   SS      112.6  54.3     166.9   1040     873.1    1040     873.1
+   ``laneN_header``, setup (worst lane)                 SS      103.9  54.3     158.2   1040     881.8    1040     881.8
+   ``laneN_valid``, setup (worst lane)                  SS      136.2  53.9     190.1   1040     849.9    1040     849.9
+   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  SS      -30.3  257.5    227.1   585      357.9    335      107.9
+   ``rec_tready``, setup                                SS      25.8   257.5    283.3   660      376.7    410      126.7
+   ``cfg_tready``, clock to output                      SS      496.8  257.5    239.3   585      345.7    335      95.7
+   ``rec_*`` outputs, clock to output                   SS      499.1  257.5    241.6   660      418.4    410      168.4
+   ``laneN_data``, setup (worst lane)                   FF      42.8   34.9     77.6    1040     962.4    1040     962.4
+   ``laneN_header``, setup (worst lane)                 FF      38.6   34.9     73.4    1040     966.6    1040     966.6
+   ``laneN_valid``, setup (worst lane)                  FF      54.4   34.6     89.0    1040     951.0    1040     951.0
+   ``cfg_tdata``, ``cfg_tlast``, ``cfg_tvalid``, setup  FF      -66.7  173.9    107.2   585      477.8    335      227.8
+   ``rec_tready``, setup                                FF      -13.9  173.9    159.9   660      500.1    410      250.1
+   ``cfg_tready``, clock to output                      FF      294.4  173.9    120.5   585      464.5    335      214.5
+   ``rec_*`` outputs, clock to output                   FF      291.5  173.9    117.6   660      542.4    410      292.4
    ===================================================  ======  =====  =======  ======  =======  =======  =======  =======
 
-The table was computed on run 15's models of both grades (``make views``,
+The table was computed on run 16's models of both grades (``make views``,
 printed by flow/views.tcl in each model's log). The ``func`` models of the
 two grades have the same arcs, so the model, arrival and inside figures
 serve both, and only the room differs: it is 250 ps less for every
 ``core_clk`` port at 1.0 GHz. Every group has room left at both corners in
 both grades. The least is at ``cfg_tready``'s clock to output at 1.0 GHz
-and SS, with 81.1 ps to spare in the model; on the final database the same
-output keeps +101.1 ps of setup slack at SS and 1.0 ns in the project's own
-timing session with the functional constraints (``make grade-timing``).
-``rec_tready`` needs 254.7 ps inside in the model (release 1.1: 565.1 ps)
-and keeps 155.3 ps at 1.0 GHz.
+and SS, with 95.7 ps to spare in the model; on the final database the same
+output keeps +115.8 ps of setup slack at SS and 1.0 ns in the 1.0 GHz
+sign-off. ``rec_tready`` needs 283.3 ps inside in the model (release 1.1:
+565.1 ps) and keeps 126.7 ps at 1.0 GHz.
 
 The models hold neither the 5% OCV derate nor the constraints' driving cell,
 so their times are shorter than those of the sign-off by a few percent. The
@@ -354,7 +360,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
 bypassed, so each reset port is an ordinary input of its domain. In
 functional use both ports must be held at 0. The chains are restitched by
 clock leaf after the clock tree is built, and the flow lists them in
-``scan_chains.txt`` beside its final results. The chains of run 15 are given
+``scan_chains.txt`` beside its final results. The chains of run 16 are given
 below.
 
 .. table:: Scan chains
@@ -362,13 +368,13 @@ below.
    =========  ========  =============  =====================================
    Chain      Clock     Flops          Ports
    =========  ========  =============  =====================================
-   0 to 5     core_clk  1,866 each     ``scan_in[k]``, ``scan_out[k]``
-   6, 7       core_clk  1,865 each     ``scan_in[k]``, ``scan_out[k]``
+   0 to 6     core_clk  1,866 each     ``scan_in[k]``, ``scan_out[k]``
+   7          core_clk  1,865          ``scan_in[k]``, ``scan_out[k]``
    8 + N      rx_clkN   71 each        ``scan_in[8+N]``, ``scan_out[8+N]``
    =========  ========  =============  =====================================
 
 Every scan flop has only an inverted output, so a chain of odd length (chains
-6 to 11) delivers its bits inverted. The flops of the reset synchronizers have
+7 to 11) delivers its bits inverted. The flops of the reset synchronizers have
 an asynchronous reset and are on no chain.
 
 7 Hand-off Views
@@ -382,8 +388,8 @@ runs one OpenROAD session for the constraints and one for the model of each
 mode and corner, one for the abstract, and then the read-back of section
 7.5, and it fails when any of them fails. The layout views (GDS, abstract,
 netlist, parasitics) are the same in both sets; the constraints and the
-models of ``func`` differ in the period. On run 15's database both sets took
-about 26 minutes on three CPUs beside the sign-off of both grades.
+models of ``func`` differ in the period. On run 16's database both sets took
+about 30 minutes on three CPUs beside the sign-off of both grades.
 
 .. table:: Hand-off views
 
@@ -465,7 +471,7 @@ The GDS is the final stage's stream of the database. The kit's SRAM views
 have no layout, so ``fakeram_256x64`` (4 instances), ``fakeram7_128x64`` (3)
 and ``fakeregfile_64x64`` (4) are empty cells in it. Chip assembly must
 replace them with the SRAMs' layouts before the chip's DRC and LVS. The view
-is a copy of the final GDS that the sign-off checked. In run 15 that check
+is a copy of the final GDS that the sign-off checked. In run 16 that check
 found no cell, wire, via or pin of the database missing from the GDS and took
 the three SRAM cells as black boxes without layout. There is no separate
 KLayout read of the view.
@@ -487,22 +493,22 @@ sessions of its own and writes ``check.log``:
   are counted by kind, and every port with a budget, other than those held by
   case analysis, must have its setup or clock-to-output arc.
 
-On the run 15 database every part passed for both modes at both corners,
+On the run 16 database every part passed for both modes at both corners,
 in both grades' sets. The 800 MHz grade's log reads, in part::
 
    Abstract      398 signal pins checked against the database (direction, layer, box)
                  supply pins VDD 18 and VSS 18 M9 straps, obstructions on M1 M2 M3 M4 M5 M6 M7 M8
    Timing views of mode func at the slow corner
-   Netlist       95554 instances, 398 ports
+   Netlist       95404 instances, 398 ports
    Constraints   tweed_tdec_func_slow.sdc read without a warning, 5 clocks
    Parasitics    tweed_tdec.spef read without a warning
    Port slacks   393 ports, setup and hold as with the source constraints (largest difference 0.000 ps)
    Model         tweed_tdec_func_slow.lib, 398 ports, 622 arc sets: hold 219, setup 224,
                  combinational 2, Reg Clk to Q 167, min clock tree path 5, max clock tree path 5
 
-The ``shift`` models of run 15 have 637 arc sets, and the 1.0 GHz grade's
-log gives the same counts. Both logs are committed in runs/15/. The same
+The ``shift`` models of run 16 have 637 arc sets, and the 1.0 GHz grade's
+log gives the same counts. Both logs are committed in runs/16/. The same
 read-back was tried on a faulty view only with the views of run 07. With the pin of
 ``rec_tdata[5]`` taken out of that abstract, it reported ``FAIL: port
 rec_tdata[5] has no pin in the abstract`` and ended with a non-zero exit
-code. That test was not repeated on the views of runs 09, 10, 14 and 15.
+code. That test was not repeated on the views of runs 09, 10, 14, 15 and 16.

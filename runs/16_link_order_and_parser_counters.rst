@@ -190,7 +190,11 @@ raising its latest. Why engine 0's subtree spread so widely in this
 placement was not traced; the layout picture shows a patch of engine 0's
 cells beside the formatter, as in run 15. The miss stands in
 signoff/pending as ``core_clk_skew``, and run 16 is therefore not signed
-off. No repair was tried in this run.
+off. No repair was tried in this run. The Gray-bus and Vt reports, the
+four-state run, the scan shift through the twelve chains of the final
+netlist (1,866 flops in chains 0 to 6, 1,865 in chain 7, 71 in each lane
+chain) and the formal proofs passed in the same ``make signoff``, which
+therefore exited with a failure for the clock report alone.
 
 ``make views`` wrote both grades' views beside the sign-offs in about 30
 minutes and read every one back, and all passed. runs/16 holds the two

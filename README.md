@@ -10,9 +10,9 @@ AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 with 11 SRAM
 macros, signed off in two grades on one layout: an 800 MHz and a 1.0 GHz
 core clock.
 
-![Final layout of release 1.2.1, cells coloured by unit](doc/images/layout.png)
+![Final layout of run 16, cells coloured by unit](doc/images/layout.png)
 
-*Final layout of release 1.2.1 (run 15), cells coloured by unit, from
+*Final layout of run 16, cells coloured by unit, from
 `make picture`. Dark grey: SRAM macros (lane buffers in the western column,
 code-map banks back to back at the centre, return stacks north and south of
 them). Blue: lanes. Cyan: deskew. Green: parser. Red, orange and purple: walk
@@ -23,46 +23,44 @@ hold buffers.*
 
 ## Status
 
-Release 1.2.1 is signed off in both grades: the 800 MHz configuration
+The design on main is run 16's build. Its final database reached
+**SIGNOFF PASS** in both grades, the 800 MHz configuration
 (signoff/tweed_tdec.toml) and the 1.0 GHz configuration
-(signoff/tweed_tdec_1g.toml) reached **SIGNOFF PASS** on the same final
-database. Its build, run 15, is release 1.2 with a clock gate on each
-parser slot and each record-queue entry, in release 1.1's outline, pin
-order, bump plan and power grid. It meets release 1.2's own standard-cell
-power targets, which release 1.2 (run 14) missed, with 19.98 mW at 800 MHz
-against 21.0 mW and 25.18 mW at 1.0 GHz against 26.0 mW. The release
-commit is 96bbd4e, and its flow commit is a156c87 (42ed0fa after it
-changes only the elaboration check). The sequence was:
+(signoff/tweed_tdec_1g.toml), with 28 checks passed in each. The project's
+own clock report then failed on one figure, so run 16 is **not signed
+off**: `core_clk` skew is 101.7 ps at SS against the specification's 80 ps
+(release 1.2.1: 61.0 ps). The miss stands in signoff/pending, and the
+sign-off's limits do not bound it (runs/, run 16, section 6).
 
-1. `make final` with the flow commit, then `make signoff
-   SIGNOFF_ARGS="--record -j 6" TDEC_RUN=15` and `make signoff-1g
+Run 16 is release 1.2.1 with three faults at its ports mended (RTL commit
+65e981e): COLUMNS counts every data column passed to the parser,
+OFFERED counts every cycle in which a whole data column waits for the
+parser, so that the parser-rate figure now measures the parser, and link
+error records leave in stream order. It keeps release 1.2.1's outline, pin
+order, bump plan and power grid. Its flow commit is 087d3bb, and its
+figures below come from that build (runs/, run 16). The sequence was:
+
+1. `make final` (the ECO stage's second attempt run by hand with the same
+   script and settings, run 16, section 4), then `make signoff
+   SIGNOFF_ARGS="--record -j 6" TDEC_RUN=16` and `make signoff-1g
    SIGNOFF_ARGS="--record -j 6"` side by side on the final database, with
-   signoff/pending empty. Both ended in SIGNOFF PASS (28 checks passed each;
-   frozen, antenna, rebuilt, levels, faults and record had nothing to judge)
-   and wrote both configurations' figures to runs/signoff.csv. The project's
-   clock, Gray-bus and Vt reports, the four-state run, the scan shift through
-   the twelve chains of the final netlist and the formal proofs passed in the
-   same `make signoff`.
-2. The release commit 96bbd4e holds runs/signoff.csv, doc/reports.rst,
-   the pin order (regenerated, unchanged), the layout picture, and excerpts of
-   the views of both grades (`make views`, read back in full) and of `make
-   grade-timing`, all from that database.
-3. A clean clone of the release commit, with its build folder linked to the
-   same cache, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and `make
-   signoff-1g SIGNOFF_ARGS="--release -j 7"` side by side. Both ended in
-   **SIGNOFF PASS** with 29 checks passed: lock judged the locked files,
-   record judged every figure against runs/signoff.csv, and frozen, antenna,
-   rebuilt, levels and faults had nothing to judge. The reports, four-state,
-   scan shift and formal runs of `make signoff` passed again.
+   signoff/pending empty, and `make views` beside them. Both sign-offs
+   ended in SIGNOFF PASS and wrote both configurations' figures to
+   runs/signoff.csv. The project's clock, Gray-bus and Vt reports
+   (doc/reports.rst), the four-state run, the scan shift through the twelve
+   chains of the final netlist and the formal proofs ran in the same `make
+   signoff`; the clock report failed on the skew above, and the others
+   passed.
+   `make views` wrote the views of both grades beside them and read every
+   one back, and all passed (runs/16/views_check.log and
+   views_1g_check.log).
+2. The layout picture and the pin order (regenerated, unchanged) come from
+   the same database.
 
-"Release commit" means that commit throughout. signoff/pending is empty,
-and the locked tb/ has no pending list.
-
-The 1.0 GHz grade's setup slack is +8.5 ps at SS (release 1.2: +41.5 ps),
-on engine 0's path from stage N to a record entry placed beside the
-formatter, and the clock-pin slew at the typical corner is 56.1 ps against
-the sign-off's 60 ps (release 1.2: 32.2 ps). Both are within their limits
-and are the figures nearest them (runs/, run 15, sections 8 and 9).
+Run 16 has not been through the release sequence (the `--release` runs of a
+clean clone of its commit), so it is not a release. Release 1.2.1 stays the
+last release, and run 16 keeps its ports, pin order, outline and bump plan.
+The locked tb/ has no pending list.
 
 The DRC deck ran on the windows that the sign-off draws, not on the whole
 die. Timing, power and IR drop rest on typical-only SRAM views with a 10%
@@ -82,6 +80,14 @@ files generated from that build.
 | 1.2 | 282a13b | run 14 | 6c8a4df (flow to the routed database as at 1f65964) | RTL for 1.0 ns, 1.0 GHz grade signed off beside the 800 MHz grade on one layout; power targets missed |
 | 1.2.1 | 96bbd4e | run 15 | a156c87 | Record and parser slot clock gates; release 1.2's power targets met in both grades |
 
+Release 1.2.1 was made from run 15's final database (flow commit a156c87):
+`make signoff SIGNOFF_ARGS="--record -j 6"` and `make signoff-1g` side by
+side, both SIGNOFF PASS with 28 checks passed, then the release commit
+96bbd4e with runs/signoff.csv, the reports, pin order, picture and view
+excerpts, and then `--release` runs of both configurations in a clean clone
+of 96bbd4e, both SIGNOFF PASS with 29 checks passed (lock and record
+judged). Its figures are in the tables below beside run 16's.
+
 Releases 1.0 and 1.1 were built and signed off before the term release
 commit was fixed: each release commit there is the commit that the build
 ran. Release 1.2.1 replaces release 1.2 for the chip. Its ports, pin
@@ -96,9 +102,12 @@ The commits from 6eb591e on, the first RTL change of release 1.2, build
 release 1.2's design only up to 5870fd9, and release 1.2 builds from 282a13b
 and those later commits. The commits from e9d4717 on, the first RTL change of
 release 1.2.1, build release 1.2.1's design, and release 1.2.1 builds from
-96bbd4e and the later commits that change only documents. Neither release 1.2
+96bbd4e and the later commits that change only documents, up to b20af55.
+The commits from 65e981e on build run 16's design. Neither release 1.2
 nor release 1.2.1 was rebuilt from an empty build folder: each build reused
-the stages that the flow's input hashes found unchanged.
+the stages that the flow's input hashes found unchanged. Run 16 was built
+from an empty build folder, except that its ECO route's second attempt was
+run by hand (run 16, section 4).
 
 The commits of releases 1.0 and 1.1 predate the testbench, the cases and
 the 1.0 GHz limits that are locked today. A sign-off of those commits beside
@@ -110,67 +119,73 @@ beside today's locked files was not run.
 
 ## Targets
 
-The table gives each target of the 800 MHz grade against run 15 (release
-1.2.1, records in runs/), with release 1.2 (run 14) beside it.
+The table gives each target of the 800 MHz grade against run 16 (records in
+runs/), with release 1.2.1 (run 15) beside it.
 
-| Target | Limit | Release 1.2.1 (run 15) | Release 1.2 (run 14) | Source |
+| Target | Limit | Run 16 | Release 1.2.1 (run 15) | Source |
 | --- | --- | --- | --- | --- |
-| Parser cycles per 128-bit word | at most 1.6 | 1.000 | 1.000 | `+test=workload`, sign-off bench |
+| Parser cycles per 128-bit word | at most 1.6 | 1.000 (OFFERED 4,248, COLUMNS 4,248), met | 1.000, but OFFERED then counted only columns taken, so the figure could not fail | `+test=workload`, sign-off bench |
 | Walk cycles per block, slowest engine | at most 1.0 | 1.000 | 1.000 | `+test=workload`, sign-off bench |
 | Testbench runs on RTL and final netlist | all pass | 19 of 19 items; 24 of 24 gate-level | 19 of 19; 24 of 24 | sign-off bench and gatesim |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | sign-off mutants |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 98.9% / 98.2% | sign-off coverage, also in CI |
-| Setup, both modes, SS | WNS at least 0 | +84.8 ps (func, `core_rst_n` to `rec_tvalid`), +814.6 ps (shift) | +94.2 ps, +795.9 ps | sign-off slack |
-| Hold, both modes, all corners | WNS at least 0 | +8.3 ps (FF, both modes) | +8.0 ps | sign-off slack |
-| core_clk insertion, skew at SS | 350 ps, 80 ps | 324.8 ps, 61.0 ps | 345.4 ps, 72.8 ps | doc/reports.rst |
-| core_clk insertion, skew at FF | 350 ps, 80 ps | 220.8 ps, 51.5 ps | 237.9 ps, 62.7 ps | doc/reports.rst |
-| rx_clk insertion, skew | 350 ps, 80 ps | at most 78.1 ps, 13.0 ps (SS) | 77.0 ps, 13.4 ps | doc/reports.rst |
-| Gray bus delay, spread | 1.0 ns, 200 ps | at most 131.4 ps, 59.3 ps (SS); 67.9 ps, 30.4 ps (FF) | 105.9 ps, 33.7 ps (SS) | doc/reports.rst |
-| SLVT share | at most 35% | 4.4% | 4.8% | doc/reports.rst |
-| Outline | 200.448 x 160.380 um, die at most 32,148 um2 | 200.448 x 160.380 um, 32,148 um2, 57.5% at the floorplan | the same, 57.4% | locked goal, flow/check_floorplan.tcl |
-| Static IR drop, VDD / VSS | 3% each | 2.10% / 2.09% | 2.12% / 2.10% | sign-off ir, bump plan of the specification |
-| Total power on the workload | none | 67.59 mW: 19.98 standard cells, 47.61 SRAMs (Liberty and the specification's estimates) | 69.89 mW | sign-off power, estimate |
-| Cell area | none in the limits | 13,537 um2 | 13,442 um2 | sign-off size |
+| Line / branch coverage | 90% / 90% | 99.2% / 98.6% | 98.9% / 98.2% | sign-off coverage, also in CI |
+| Setup, both modes, SS | WNS at least 0 | +176.4 ps (func, `core_rst_n` to `rec_tvalid`), +817.3 ps (shift) | +84.8 ps, +814.6 ps | sign-off slack |
+| Hold, both modes, all corners | WNS at least 0 | +8.2 ps (FF, both modes) | +8.3 ps | sign-off slack |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | 331.5 ps, **101.7 ps, missed** | 324.8 ps, 61.0 ps | doc/reports.rst |
+| core_clk insertion, skew at FF | 350 ps, 80 ps | 233.7 ps, **84.9 ps, missed** | 220.8 ps, 51.5 ps | doc/reports.rst |
+| rx_clk insertion, skew | 350 ps, 80 ps | at most 76.9 ps, 11.6 ps (SS) | 78.1 ps, 13.0 ps | doc/reports.rst |
+| Gray bus delay, spread | 1.0 ns, 200 ps | at most 158.4 ps, 75.9 ps (SS) | 131.4 ps, 59.3 ps (SS) | doc/reports.rst |
+| SLVT share | at most 35% | 4.6% | 4.4% | doc/reports.rst |
+| Outline | 200.448 x 160.380 um, die at most 32,148 um2 | 200.448 x 160.380 um, 32,148 um2 | the same | locked goal, flow/check_floorplan.tcl |
+| Static IR drop, VDD / VSS | 3% each | 2.10% / 2.10% | 2.10% / 2.09% | sign-off ir, bump plan of the specification |
+| Total power on the workload | none | 67.58 mW: 19.97 standard cells, 47.61 SRAMs (Liberty and the specification's estimates) | 67.59 mW | sign-off power, estimate |
+| Cell area | none in the limits | 13,522 um2 | 13,537 um2 | sign-off size |
 | Global-route overflow, router markers | 0, 0 | 0, 0 | 0, 0 | flow logs |
 | DRC, LVS | clean | clean (DRC on the sign-off's windows) | clean | sign-off drc, lvs |
-| Slew, capacitance, fanout | within limits | worst slew 301.5 ps (SS) against 320 ps | 314.7 ps | sign-off electrical |
+| Slew, capacitance, fanout | within limits | worst slew 304.7 ps (SS) against 320 ps | 301.5 ps | sign-off electrical |
 | Input ports on logic | none without a buffer | none | none | sign-off electrical |
-| Clock-pin slew at typical | 60 ps | 56.1 ps | 32.2 ps | sign-off clocks |
+| Clock-pin slew at typical | 60 ps | 33.1 ps | 56.1 ps | sign-off clocks |
 | Scan shift, twelve chains | all deliver | 12 of 12 chains | 12 of 12 | tests/scan (`make scan`) |
 | Four-state reset | no unknown control output | pass, with and without traffic | pass | tests/fourstate (`make fourstate`) |
-| Synthesized cells | under 100,000 (locked) | 95,539; 95,543 placed | 95,022; 94,483 placed | sign-off size |
+| Synthesized cells | under 100,000 (locked) | 95,261; 95,393 placed | 95,539; 95,543 placed | sign-off size |
+
+The parser figure is OFFERED divided by COLUMNS over the workload's
+measurement window, and OFFERED counts every cycle in which a whole data
+column waits for the parser. A copy of run 16's RTL whose parser takes a
+column only in every other cycle read 2.000 at 1.0 GHz, which the limit
+fails (runs/, run 16, section 3).
 
 ### The 1.0 GHz grade
 
-The table gives the 1.0 GHz configuration's figures from run 15's sign-off
-of the same final database, with release 1.2 (run 14) beside it. The other
+The table gives the 1.0 GHz configuration's figures from run 16's sign-off
+of the same final database, with release 1.2.1 (run 15) beside it. The other
 limits are the 800 MHz grade's, and the figures that do not depend on the
 period are those of the table above.
 
-| Target | Limit | Release 1.2.1 (run 15) | Release 1.2 (run 14) | Source |
+| Target | Limit | Run 16 | Release 1.2.1 (run 15) | Source |
 | --- | --- | --- | --- | --- |
 | Walk cycles per block, slowest engine | at most 1.0 | 1.000 | 1.000 | `+test=workload` on `workload_1g`, sign-off bench |
-| Parser cycles per 128-bit word | at most 1.6 | 1.000 | 1.000 | sign-off bench |
+| Parser cycles per 128-bit word | at most 1.6 | 1.000, met | 1.000, could not fail (see above) | sign-off bench |
 | Testbench runs on RTL and netlists | all pass | 19 of 19 items; 24 of 24 gate-level | 19 of 19; 24 of 24 | sign-off bench and gatesim |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 90.0% / 100% | sign-off mutants |
-| Line / branch coverage | 90% / 90% | 98.9% / 98.2% | 98.9% / 98.2% | sign-off coverage |
-| Setup, func, SS | WNS at least 0 | +8.5 ps (engine 0's `entry_end[1]` to `record[258]`), no failing endpoint | +41.5 ps | sign-off slack; `make grade-timing` |
-| Hold, FF | WNS at least 0 | +8.3 ps | +8.0 ps | sign-off slack |
-| Static IR drop, VDD / VSS | 3% each | 2.49% / 2.48% | 2.51% / 2.49% | sign-off ir |
-| Total power on the workload | none | 83.40 mW: 25.18 standard cells, 58.22 SRAMs | 86.39 mW | sign-off power, estimate |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% | sign-off mutants |
+| Line / branch coverage | 90% / 90% | 99.2% / 98.6% | 98.9% / 98.2% | sign-off coverage |
+| Setup, func, SS | WNS at least 0 | +23.5 ps (bank 3's `rdata[25]` to engine 2's `n_taken_low[20]`) | +8.5 ps | sign-off slack |
+| Hold, FF | WNS at least 0 | +8.2 ps | +8.3 ps | sign-off slack |
+| Static IR drop, VDD / VSS | 3% each | 2.49% / 2.49% | 2.49% / 2.48% | sign-off ir |
+| Total power on the workload | none | 83.38 mW: 25.16 standard cells, 58.22 SRAMs | 83.40 mW | sign-off power, estimate |
 
 ### Release 1.2 targets
 
 Release 1.2 added these targets of its own to the limits of both grades.
 The limits do not carry them, so the sign-off does not judge them.
 
-| Target | Grade | Bound | Release 1.2 (run 14) | Release 1.2.1 (run 15) |
-| --- | --- | --- | --- | --- |
-| Standard-cell power on the workload | 800 MHz | at most 21.0 mW | 22.28 mW, missed | 19.98 mW, met |
-| Standard-cell power on the workload | 1.0 GHz | at most 26.0 mW | 28.16 mW, missed | 25.18 mW, met |
-| Cell area | both | at most 13,600 um2 | 13,442 um2, met | 13,537 um2, met |
-| SLVT share of cells | both | stated (limit 35%) | 4.8% | 4.4% (4,226 of 95,543 cells) |
-| Synthesized cells | both | under 100,000 (locked) | 95,022 | 95,539 |
+| Target | Grade | Bound | Release 1.2 (run 14) | Release 1.2.1 (run 15) | Run 16 |
+| --- | --- | --- | --- | --- | --- |
+| Standard-cell power on the workload | 800 MHz | at most 21.0 mW | 22.28 mW, missed | 19.98 mW, met | 19.97 mW, met |
+| Standard-cell power on the workload | 1.0 GHz | at most 26.0 mW | 28.16 mW, missed | 25.18 mW, met | 25.16 mW, met |
+| Cell area | both | at most 13,600 um2 | 13,442 um2, met | 13,537 um2, met | 13,522 um2, met |
+| SLVT share of cells | both | stated (limit 35%) | 4.8% | 4.4% (4,226 of 95,543 cells) | 4.6% (4,424 cells) |
+| Synthesized cells | both | under 100,000 (locked) | 95,022 | 95,539 | 95,261 |
 
 The power figures are the sign-off's `power_mw` less `macro_power_mw`. The
 first attempt met both targets: a clock gate on each parser slot (and one on
@@ -184,33 +199,64 @@ No second or third attempt was needed.
 
 Closed: the specification, interface and integration documents, the pin
 orders and the clock and Gray-bus report generated from the release build,
-the plan review tables, the reference model with fourteen generated cases (twelve, and the workload and parser cases again for the 1.0 GHz grade), the
+the plan review tables, the reference model with fifteen generated cases
+(thirteen, and the workload and parser cases again for the 1.0 GHz grade), the
 RTL of every unit, the testbench with twelve runs at both grades,
 the formal proofs, the four-state, scan and elaboration checks, constraints
 for both modes, the flow to GDS with pins placed by interface, scan chains
 restitched by clock leaf after the tree, the ECO stage (Vt swaps, stronger
 drivers, split nets and port buffers), the standalone hand-off views of both
 grades with their read-back, the placement checks and the early sign-off in
-CI, and the release sign-off of both grades in run 15. Release 1.2.1 meets
-every core_clk path at 1.0 ns in the outline, keeps hold at FF, and meets
-release 1.2's power and area targets in both grades.
+CI, the release sign-off of both grades in run 15, and the counters and
+link-error order of the interface in run 16's RTL, each with a testbench
+phase that fails on the RTL before it. Run 16 meets every core_clk path at
+1.0 ns in the outline, keeps hold at FF, and meets release 1.2's power and
+area targets in both grades, and the parser-rate figure now measures the
+parser.
 
 Open, and left as they are:
 
-* The 1.0 GHz grade keeps +8.5 ps of setup at SS, against release 1.2's
-  +41.5 ps. The record entries were placed beside the formatter that reads
-  them, east of the banks, so engine 0's stage N reaches them across the
-  die, and code-map bank 2's address pins keep +14.0 ps (run 15, section
-  9.1). No placement of the record entries near their engines was tried.
-* The clock-pin slew at the typical corner is 56.1 ps at a parser slot
-  header against the sign-off's 60 ps (release 1.2: 32.2 ps). The tree
-  step upsizes only leaf buffers whose slowest sink edge exceeds 50 ps at
-  SS, and the slot subtrees' leaves were not traced (run 15, section 8).
-* The parser's group of gates spreads from 266.5 to 313.0 ps at SS on the
-  tree database, because its second-header gates stand 30 um west of its
+* Run 16 misses the specification's core_clk skew of 80 ps: 101.7 ps at SS
+  and 84.9 ps at FF in the project's clock report (the sign-off's
+  `clock_skew_ns` reads 94.4 ps and is not bounded by its limits). Engine
+  0's gated subtree spans 227.9 to 313.1 ps at SS at the tree step, and the
+  balance step delays a subtree only as a whole. Why that subtree spread so
+  widely in this placement was not traced, and no repair was tried (runs/,
+  run 16, section 6). Until it is mended run 16 is not signed off, and
+  release 1.2.1 stays the last signed-off design.
+* Run 16 has not been through the release sequence (`--release` in a clean
+  clone), and no release was named for it.
+* Run 16's ECO route stopped on DRT-1231 at a pin that the ECO did not
+  touch. The stage now starts again from the swapped database with that
+  pin's net routed again (commit 087d3bb), but the attempt that built run
+  16 was run by hand with the same script and settings, and the
+  Makefile's loop has not yet run end to end (run 16, section 4).
+* The link-order phase marks the errors that the specification allows to
+  be lost (the last four data columns before a failing marker column, and a
+  full record queue) as optional, so its bad-hart floods check only the
+  order of the records that arrive. That part was not seen to fail on the
+  RTL before the fix, because the run stops at its first wrong record.
+* The testbench's `+test=reset_core` also applies core resets of 3 to 6 ns,
+  below the Interface's minimum of 40 ns, whose outcome the specification
+  does not give. They pass and were kept, since the existing runs stay as
+  they are.
+* Before its first round the COLUMNS phase of `+test=reset_core` found the
+  testbench's lanes up to 42 lines apart, beyond the link's 24 words of
+  skew, and it levels the lanes first. Why the lanes drift that far in that
+  run was not traced, so another phase that pads lanes in mid-run could
+  meet it.
+* The 1.0 GHz grade keeps +23.5 ps of setup at SS in run 16 (run 15: +8.5
+  ps), on bank 3's read data to engine 2's stage T. `make grade-timing` was
+  not run on run 16's database, so the per-unit margins of run 15 (section
+  9.1 of its record) were not measured again.
+* The clock-pin slew at the typical corner was 56.1 ps in run 15 and is
+  33.1 ps in run 16, against the sign-off's 60 ps. The difference was not
+  traced.
+* In run 15 the parser's group of gates spread from 266.5 to 313.0 ps at SS
+  on the tree database, because its second-header gates stand 30 um west of its
   slot gates, and the balance step delays a group only as a whole (run 15,
-  section 4). The final skew is 61.0 ps against 80 ps.
-* Engine 1's entry gate has the nearest enable of the older gates, +32.4 ps
+  section 4). Its final skew was 61.0 ps against 80 ps.
+* In run 15, engine 1's entry gate had the nearest enable of the older gates, +32.4 ps
   at SS and 1.0 ns from the parser's `packet_hart[6]` through 10 stages, with
   its gate 157.1 ps ahead of its registers (run 15, section 9.2). Whether
   its path is within the specification's budget of about 700 ps
@@ -222,8 +268,8 @@ Open, and left as they are:
   Verilator simulates such arrays correctly; per-entry variables would
   remove it but change the synthesized names, and were left for a later
   release.
-* The design has 95,539 cells against the plan's 50,000 with three engines
-  (runs 01, 03 and 15; 86,763 in release 1.1), so the block and its clock
+* The design has 95,261 cells against the plan's 50,000 with three engines
+  (runs 01, 03 and 16; 86,763 in release 1.1), so the block and its clock
   tree are larger than the plan assumed. It takes 57.5% of the outline's
   core at the floorplan and 59.1% with the tree and repairs.
 * The flow's stage hashes (build/flow/*.inputs) hold the absolute paths of
@@ -295,6 +341,10 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
+* CI passed on a clean clone of e773a2e (run 16's RTL and testbench) with an
+  empty HOME, 15 passed and 0 failed, in 49.5 minutes on 7 CPUs while a
+  detailed route used the other 8; the flow through placement took 45.3
+  minutes of it. That run says nothing about the aim on an idle machine.
 * CI took 18.9 minutes on a clean clone of 5621247 (release 1.2.1's
   documents) on an otherwise idle machine, within its aim of 20, against
   34.1 minutes at a236aac (release 1.2) and 26.3 at 334c74d (release 1.1).
