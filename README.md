@@ -341,10 +341,10 @@ Open, and left as they are:
   measures the whole block.
 * The pin order is the block's proposal; no agreement with the PHY,
   capture-buffer or host-link owners is recorded.
-* On a clean clone of 061ff82 on an otherwise idle machine, CI's function
-  checks all passed, but its flow lane through placement had taken over 36
-  minutes by the time this was written (17.3 at 5621247), so CI is now well
-  over its aim of 20 minutes. Run 16's own placement took about 38 minutes,
+* CI passed on a clean clone of 061ff82 with an empty HOME on an otherwise
+  idle machine (15 passed, 0 failed), but in 41.5 minutes, well over its
+  aim of 20; its flow lane through placement took 37.5 minutes of it
+  (17.3 at 5621247). Run 16's own placement took about 38 minutes,
   synthesis and floorplan included. The cause was not traced.
 * CI passed on a clean clone of e773a2e (run 16's RTL and testbench) with an
   empty HOME, 15 passed and 0 failed, in 49.5 minutes on 7 CPUs while a
