@@ -191,6 +191,46 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ------------------------------------------------------------------------------
+# Registers on branch nets
+# ------------------------------------------------------------------------------
+# The tree builder can leave a register on a branch net, one or more levels
+# above the leaves of its subtree. In run 16 engine 0's r_lost hung on a
+# third-level net and was the earliest core_clk sink at both corners, 31 ps
+# ahead of the next one at SS, and it alone put the skew over its limit.
+# Each such register is moved to the nearest leaf net of its subtree, before
+# the SRAM pins look for theirs.
+set strays {}
+foreach root $subtrees {
+  set root_net [$block findNet $root]
+  foreach net [leaf_nets $root_net] {
+    set branches 0
+    set sinks {}
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr branches
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$branches} continue
+    foreach iterm $sinks {
+      lappend strays [list $iterm $root_net]
+      $iterm disconnect
+    }
+  }
+}
+foreach entry $strays {
+  lassign $entry iterm root
+  set leaf [nearest_leaf $root $iterm]
+  $iterm connect $leaf
+  puts "Clock tree: [[$iterm getInst] getName] moved from a branch net of [$root getName] to [$leaf getName]"
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 # Each pin gets a leaf buffer of its own beside it, driven from the net above
