@@ -1650,12 +1650,12 @@ def column_start(rng, traffic, packets, lead=0):
         traffic.send(packet)
 
 
-def failing_marker(traffic, packets, columns, separator, uncertain=None):
+def failing_marker(traffic, packets, columns, separator, uncertain=None, loss=None):
     """The packets in the data column that lies the given number of columns
     before a marker column that fails its check, then a segment lost to the
     search, a marker column that aligns, and the separator packets at unit 0.
     With uncertain given, the lane lines of the packets' column are added
-    to it."""
+    to it, and with loss given, the lane line of the failing marker column."""
     traffic.hold_marker()
     if traffic.units:
         traffic.pad()
@@ -1669,6 +1669,8 @@ def failing_marker(traffic, packets, columns, separator, uncertain=None):
         uncertain.append((first, traffic.line()))
     while traffic.segment < 64:
         traffic.pad()
+    if loss is not None:
+        loss.append((traffic.line(), traffic.line() + 1))
     traffic.marker(corrupt=wrong_number)
     traffic.hold_marker()
     traffic.end_segment()
@@ -1676,6 +1678,11 @@ def failing_marker(traffic, packets, columns, separator, uncertain=None):
     traffic.hold_marker()
     for packet in separator:
         traffic.send(packet)
+
+
+# Flood length in columns, and columns from its last packet to the failing
+# marker column
+FLOODS = ((24, 5), (40, 5), (56, 5), (40, 4), (40, 3))
 
 
 def case_link_order():
@@ -1720,19 +1727,23 @@ def case_link_order():
         failing_marker(traffic, [bad_branch()], columns, [raw_units(FORMAT_FOUR)], uncertain)
 
     # Floods of three-unit bad-hart packets come faster than the record
-    # queue drains, so some of their records are dropped. Each ends five
-    # columns before a failing marker column.
-    for columns in (24, 40, 56):
+    # queue drains, so some of their records are dropped. The first three end
+    # five columns before a failing marker column. The last two end four and
+    # three columns before it, so that the parser still sends bad-hart errors
+    # when the alignment is lost. The queue can then be full, so that loss
+    # record may be dropped as well.
+    for columns, gap in FLOODS:
+        last = 64 - gap
         traffic.end_segment()
         traffic.marker()
         traffic.hold_marker()
-        while traffic.segment < 59 - columns:
+        while traffic.segment < last - columns:
             traffic.pad()
         first = traffic.line()
-        while traffic.segment < 60 and (traffic.segment < 59 or len(traffic.units) <= 5):
+        while traffic.segment < last + 1 and (traffic.segment < last or len(traffic.units) <= 5):
             traffic.send(bad_branch())
         uncertain.append((first, traffic.line() + 1))
-        failing_marker(traffic, [], 5, [raw_units(FORMAT_FOUR)])
+        failing_marker(traffic, [], gap, [raw_units(FORMAT_FOUR)], loss=uncertain if gap < 5 else None)
     close_traffic(traffic)
     lanes = writer.finish(length=traffic.line() + 200)
     # Flag bit 0: a framing error that is lost takes its loss records with it
