@@ -8,12 +8,15 @@ configuration pins facing the capture buffer and the host link on the east,
 and its core clock entering in the middle of the north edge. These notes give
 what the chip needs from the block and what the block needs from the chip.
 
-Every figure below comes from run 16, the current build (run record "Run
-16: Link Errors in Stream Order and the Parser Counters"), unless a table
-says otherwise. Run 16 is release 1.2.1 with its port counters and link
-error order mended, in the same outline, pins and bump plan. It is not a
-release and is not signed off, because its ``core_clk`` skew exceeds the
-specification's 80 ps (section 3). It has two grades on one final database,
+Every figure below comes from run 16 (run record "Run 16: Link Errors in
+Stream Order and the Parser Counters"), unless a table says otherwise. Run
+16 is release 1.2.1 with its port counters and link error order mended, in
+the same outline, pins and bump plan. The current build is run 17 (run
+record "Run 17: A Register on a Branch Net"), which keeps run 16's RTL and
+placement, rebuilds its clock tree and later stages, and is signed off in
+both grades with ``core_clk`` skew of 57.0 ps at SS and 48.2 ps at FF. Its
+other figures differ from run 16's by little, but they have not been
+carried into these notes. Neither run is a release. It has two grades on one final database,
 800 MHz and 1.0 GHz, which differ only in the period of ``core_clk`` in
 ``func`` mode; where a figure depends on the period, both are given. The insertion and skew figures come
 from section 3 of the Tweed-TDEC Trace Decoder: Clock, Gray-Bus and Vt

@@ -507,6 +507,9 @@ is moved to the centre of the registers it drives, so that each ``core_clk``
 subtree starts where its sinks are, and each subtree is then built by the tree
 builder with its own leaf clusters. The flow finds
 the gates by their cell and names each subtree after its gate's instance.
+The tree builder can leave a register on a branch net above the leaves,
+where it is clocked one or more buffer delays early. Every such register is
+moved to the nearest leaf net of its subtree before the SRAM pins are hung.
 
 The SRAM clock pins are taken off the clock nets before the
 tree is built and hung afterwards on the register tree they belong to. Each

@@ -29,7 +29,8 @@ grade. Run 15 changed the RTL at commit e9d4717, adding the record and parser
 slot clock gates for release 1.2's standard-cell power targets, and takes its
 figures from sign-off as run 14 does. Run 16 changed the RTL at commit
 65e981e, mending COLUMNS, OFFERED and the order of link error records, and
-takes its figures from sign-off as well.
+takes its figures from sign-off as well. Run 17 keeps run 16's RTL and
+placement and rebuilds the clock tree and the later stages.
 
 .. table:: Runs
 
@@ -52,4 +53,5 @@ takes its figures from sign-off as well.
    14   Release 1.2 in the outline      sign-off   +0.042  0.0     +0.008  0         0/0    18,271
    15   Record and parser slot gates    sign-off   +0.008  0.0     +0.008  0         0/0    18,365
    16   Link order, parser counters     sign-off   +0.024  0.0     +0.008  0         0/0    18,351
+   17   Branch register, tree rebuilt   sign-off   +0.018  0.0     +0.009  0         0/0    18,349
    ===  ==============================  =========  ======  ======  ======  ========  =====  ==========

@@ -10,9 +10,9 @@ AXI4-Stream. It is one flat block, `tweed_tdec`, in ASAP7 with 11 SRAM
 macros, signed off in two grades on one layout: an 800 MHz and a 1.0 GHz
 core clock.
 
-![Final layout of run 16, cells coloured by unit](doc/images/layout.png)
+![Final layout of run 17, cells coloured by unit](doc/images/layout.png)
 
-*Final layout of run 16, cells coloured by unit, from
+*Final layout of run 17, cells coloured by unit, from
 `make picture`. Dark grey: SRAM macros (lane buffers in the western column,
 code-map banks back to back at the centre, return stacks north and south of
 them). Blue: lanes. Cyan: deskew. Green: parser. Red, orange and purple: walk
@@ -23,14 +23,20 @@ hold buffers.*
 
 ## Status
 
-The design on main is run 16's build. Its final database reached
-**SIGNOFF PASS** in both grades, the 800 MHz configuration
-(signoff/tweed_tdec.toml) and the 1.0 GHz configuration
-(signoff/tweed_tdec_1g.toml), with 28 checks passed in each. The project's
-own clock report then failed on one figure, so run 16 is **not signed
-off**: `core_clk` skew is 101.7 ps at SS against the specification's 80 ps
-(release 1.2.1: 61.0 ps). The miss stands in signoff/pending, and the
-sign-off's limits do not bound it (runs/, run 16, section 6).
+The design on main is run 17's build, which is **signed off** in both
+grades. Its final database reached **SIGNOFF PASS** in the 800 MHz
+configuration (signoff/tweed_tdec.toml) and the 1.0 GHz configuration
+(signoff/tweed_tdec_1g.toml), with 28 checks passed in each, and the project's clock, Gray-bus and Vt reports,
+four-state run, scan shift and formal proofs passed in the same `make
+signoff`. `core_clk` skew is 57.0 ps at SS and 48.2 ps at FF against the
+specification's 80 ps (run 16: 101.7 and 84.9 ps). Run 17 keeps run 16's
+RTL (commit 65e981e) and placement and rebuilds the clock tree and every
+later stage with flow commit 20e14c5, whose tree step moves a register that
+the tree builder left on a branch net to a leaf net (runs/, run 17). Setup
+at SS is +177.7 ps at 800 MHz and +17.9 ps at 1.0 GHz, hold at FF +9.4 ps,
+power 67.58 and 83.38 mW, IR drop 2.10% and 2.49%, cell area 13,520 um2.
+The tables below still give run 16's figures beside release 1.2.1, except
+the clock rows, and run 17's record compares the two runs.
 
 Run 16 is release 1.2.1 with three faults at its ports mended (RTL commit
 65e981e): COLUMNS counts every data column passed to the parser,
@@ -57,9 +63,15 @@ figures below come from that build (runs/, run 16). The sequence was:
 2. The layout picture and the pin order (regenerated, unchanged) come from
    the same database.
 
-Run 16 has not been through the release sequence (the `--release` runs of a
-clean clone of its commit), so it is not a release. Release 1.2.1 stays the
-last release, and run 16 keeps its ports, pin order, outline and bump plan.
+Neither run 16 nor run 17 has been through the release sequence (the
+`--release` runs of a clean clone of its commit), so neither is a release.
+Release 1.2.1 stays the last release, and runs 16 and 17 keep its ports,
+pin order, outline and bump plan. Run 17 ran the same sequence as run 16,
+with `TDEC_RUN=17`, the ECO route's retry run by the Makefile, and its view
+read-back logs in runs/17, except that the pin order was not regenerated
+from run 17's database and that signoff/pending still held run 16's skew row
+during the sign-offs. It was removed after the clock report passed, and
+signoff/pending is now empty.
 The locked tb/ has no pending list.
 
 The DRC deck ran on the windows that the sign-off draws, not on the whole
@@ -103,7 +115,8 @@ release 1.2's design only up to 5870fd9, and release 1.2 builds from 282a13b
 and those later commits. The commits from e9d4717 on, the first RTL change of
 release 1.2.1, build release 1.2.1's design, and release 1.2.1 builds from
 96bbd4e and the later commits that change only documents, up to b20af55.
-The commits from 65e981e on build run 16's design. Neither release 1.2
+The commits from 65e981e on build run 16's design, and those from 20e14c5
+on build run 17's layout of it. Neither release 1.2
 nor release 1.2.1 was rebuilt from an empty build folder: each build reused
 the stages that the flow's input hashes found unchanged. Run 16 was built
 from an empty build folder, except that its ECO route's second attempt was
@@ -131,8 +144,8 @@ runs/), with release 1.2.1 (run 15) beside it.
 | Line / branch coverage | 90% / 90% | 99.2% / 98.6% | 98.9% / 98.2% | sign-off coverage, also in CI |
 | Setup, both modes, SS | WNS at least 0 | +176.4 ps (func, `core_rst_n` to `rec_tvalid`), +817.3 ps (shift) | +84.8 ps, +814.6 ps | sign-off slack |
 | Hold, both modes, all corners | WNS at least 0 | +8.2 ps (FF, both modes) | +8.3 ps | sign-off slack |
-| core_clk insertion, skew at SS | 350 ps, 80 ps | 331.5 ps, **101.7 ps, missed** | 324.8 ps, 61.0 ps | doc/reports.rst |
-| core_clk insertion, skew at FF | 350 ps, 80 ps | 233.7 ps, **84.9 ps, missed** | 220.8 ps, 51.5 ps | doc/reports.rst |
+| core_clk insertion, skew at SS | 350 ps, 80 ps | run 16: 331.5 ps, 101.7 ps, missed; run 17: 321.6 ps, 57.0 ps, met | 324.8 ps, 61.0 ps | doc/reports.rst |
+| core_clk insertion, skew at FF | 350 ps, 80 ps | run 16: 233.7 ps, 84.9 ps, missed; run 17: 216.3 ps, 48.2 ps, met | 220.8 ps, 51.5 ps | doc/reports.rst |
 | rx_clk insertion, skew | 350 ps, 80 ps | at most 76.9 ps, 11.6 ps (SS) | 78.1 ps, 13.0 ps | doc/reports.rst |
 | Gray bus delay, spread | 1.0 ns, 200 ps | at most 158.4 ps, 75.9 ps (SS) | 131.4 ps, 59.3 ps (SS) | doc/reports.rst |
 | SLVT share | at most 35% | 4.6% | 4.4% | doc/reports.rst |
@@ -216,26 +229,17 @@ parser.
 
 Open, and left as they are:
 
-* Run 16 misses the specification's core_clk skew of 80 ps: 101.7 ps at SS
-  and 84.9 ps at FF in the project's clock report (the sign-off's
-  `clock_skew_ns` reads 94.4 ps and is not bounded by its limits). Engine
-  0's gated subtree spans 227.9 to 313.1 ps at SS at the tree step, and the
-  balance step delays a subtree only as a whole. Why that subtree spread so
-  widely in this placement was not traced, and no repair was tried (runs/,
-  run 16, section 6). Until it is mended run 16 is not signed off, and
-  release 1.2.1 stays the last signed-off design.
-* Run 16 has not been through the release sequence (`--release` in a clean
-  clone), and no release was named for it.
-* Run 16's ECO route stopped on DRT-1231 at a pin that the ECO did not
-  touch. The stage now starts again from the swapped database with that
-  pin's net routed again (commit 087d3bb), but the attempt that built run
-  16 was run by hand with the same script and settings, and the
-  Makefile's loop has not yet run end to end (run 16, section 4).
+* Run 17 has not been through the release sequence (`--release` in a clean
+  clone), and no release was named for it. `make grade-timing` was not run
+  on it, and the integration notes still give run 16's figures.
+* CI was not run on a clean clone of run 17's commits before they landed.
 * The link-order phase marks the errors that the specification allows to
   be lost (the last four data columns before a failing marker column, and a
   full record queue) as optional, so its bad-hart floods check only the
-  order of the records that arrive. That part was not seen to fail on the
-  RTL before the fix, because the run stops at its first wrong record.
+  order of the records that arrive. Two floods that end four and three
+  columns before the failing marker column were added in b5c66fc, and a
+  flood-only copy of the case failed on the RTL before the link-order fix
+  at both periods.
 * The testbench's `+test=reset_core` also applies core resets of 3 to 6 ns,
   below the Interface's minimum of 40 ns, whose outcome the specification
   does not give. They pass and were kept, since the existing runs stay as
